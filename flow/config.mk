@@ -80,22 +80,26 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
 export FLOW_SDC = constraints/flow.sdc
-export SRAM_CLOCK_LEAD = 2
+# The SRAM clock pins stay where the tree builder balanced them. Moved two
+# levels up (runs R05 to R08), they arrived 0.09 ns after the registers on
+# average once routed, over a 0.505 ns clock transition at slow, and slowed the
+# registers that shared their net (typical clock pin slew 369 ps).
+export SRAM_CLOCK_LEAD = 0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
+export GRT_ADJUST_VERTICAL = 0.15
+export GRT_ADJUST_HORIZONTAL = 0.25
 # The overflow over the bank rows grew again after the 10th extra iteration
 # (1,172, then 3,889 and 7,715 at the 20th and 30th), so the route stops at
 # the 10th and leaves the rest to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The repair after global routing ends in an incremental route, which stopped
-# the stage on the overflow left to the detailed router (run R07), so it is
-# skipped while overflow remains.
-export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair after global routing ends each round in an incremental
-# route that did not finish in 13 minutes on the overflow left over the banks,
-# so antennas are repaired after detailed routing only.
-export SKIP_ANTENNA_REPAIR = 1
+# Repair slew, capacitance, setup and hold on global routing parasitics, and
+# repair antennas before detailed routing. Both were skipped in run R08, whose
+# overflow made each incremental route too slow; it left 949 slew misses.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_ANTENNA_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_DETAIL_ROUTE_TCL = flow/trunk_rule.tcl

@@ -78,6 +78,14 @@ clock_arrival_summary clk_reg
 # Repair setup and hold with the built tree
 repair_timing_helper
 detailed_placement
+
+# Strip the chains of rebuffer cells that the repair leaves behind
+# The removal makes those paths faster, so hold is repaired once more.
+source flow/rebuffer_chains.tcl
+if {[remove_rebuffer_chains cts] > 0} {
+  repair_timing_helper -hold
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

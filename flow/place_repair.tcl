@@ -19,37 +19,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
 # Strip the chains of rebuffer cells that the repair leaves behind
-# repair_timing can string dozens of small buffers along a path that it then
-# fails to fix. The chains are removed, their nets repaired for slew, and
-# setup repaired once more without buffering.
-set chain {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net == "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] != $inst && [string match rebuffer* [[$other getInst] getName]]} {
-        lappend chain [$inst getName]
-      }
-    }
-  }
-}
-set chain [lsort -unique $chain]
-puts "place_repair: [llength $chain] rebuffer cells in chains"
-if {[llength $chain] > 0} {
-  remove_buffers {*}$chain
-  estimate_parasitics -placement
-  repair_design_helper
-  repair_timing_helper -setup -skip_buffering
-  detailed_placement
-  estimate_parasitics -placement
-  report_worst_slack -max -digits 3
-}
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains place_repair
 
 utl::info FLW 910 "Placement violations [check_placement -verbose]."
 report_metrics 3 "place repair timing" true false

@@ -3,7 +3,8 @@
 # The chains are stitched by location after the first global placement, in
 # eight bands from south to north. Each chain starts at its scan_in pin on the
 # east edge, runs west through the upper half of its band and returns east
-# through the lower half to its scan_out pin.
+# through the lower half to its scan_out pin. The band that holds the clk_reg
+# flops starts with them, then passes to clk_core through a lockup latch.
 set ::scan_block [ord::get_db_block]
 set ::scan_dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set chain_count 8
@@ -130,14 +131,17 @@ for {set band 0} {$band < $chain_count} {incr band} {
   foreach item [lsort -integer -decreasing -index 0 $upper] {
     lappend order [lindex $item 1]
   }
-  set west_turn [llength $order]
   foreach item [lsort -integer -index 0 $lower] {
     lappend order [lindex $item 1]
   }
 
-  # Put the register flops at the west turn of their band
+  # Put the register flops at the head of their band's chain
+  # The chain then passes between the clocks only from clk_reg to clk_core,
+  # through a lockup latch. Passing from clk_core to clk_reg, as in run R08,
+  # makes a clk_core to clk_reg path at the scan input, which func mode
+  # times (-3.38 ns at slow).
   if {$band == $reg_band} {
-    set order [concat [lrange $order 0 [expr {$west_turn - 1}]] $reg_by_y [lrange $order $west_turn end]]
+    set order [concat $reg_by_y $order]
   }
   set chain($band) $order
 }
@@ -201,11 +205,16 @@ for {set band 0} {$band < $chain_count} {incr band} {
     set clock [expr {[lsearch -exact $reg_flops $inst] >= 0 ? "clk_reg" : "clk_core"}]
 
     # Hold the data through the high phase when the chain leaves clk_reg
+    # The latch stands beside the clk_core flop that it feeds, so that the
+    # long wire from the register flops lies on the clk_reg side.
+    if {$previous_clock eq "clk_core" && $clock eq "clk_reg"} {
+      utl::error FLW 926 "scan: chain $band passes from clk_core to clk_reg at [$inst getName]"
+    }
     if {$previous_clock eq "clk_reg" && $clock eq "clk_core"} {
       set name "scan_lockup_$band\_$chain_lockups"
       set latch [odb::dbInst_create $::scan_block $latch_master $name]
       set tie [odb::dbInst_create $::scan_block $tie_master "${name}_tie"]
-      lassign [scan_center $previous_inst] x y
+      lassign [scan_center $inst] x y
       foreach cell [list $latch $tie] {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED

@@ -230,9 +230,9 @@ report [expr {$flops > 0 && $scan_flops == $flops ? "PASS" : "FAIL"}] scan_flops
 
 # Trace each scan chain from its scan_in pin
 # The walk follows the net through buffers to the next SCD pin or lockup
-# latch. A chain must end at its scan_out pin, take clk_reg flops before any
-# clk_core flop only through a lockup latch, and never end on a synchronizer's
-# first stage.
+# latch. A chain must end at its scan_out pin, pass from clk_reg flops to
+# clk_core flops only through a lockup latch, never pass from clk_core to
+# clk_reg, and never end on a synchronizer's first stage.
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -335,6 +335,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
       set clock [clock_port [$inst findITerm CLK]]
       if {$previous_clock eq "clk_reg" && $clock eq "clk_core"} {
         set broken "clk_reg to clk_core without a lockup latch at [$inst getName]"
+        break
+      }
+      # func mode times a clk_core flop's output at a clk_reg flop's scan input
+      if {$previous_clock in {clk_core latch} && $clock eq "clk_reg"} {
+        set broken "$previous_clock to clk_reg at [$inst getName]"
         break
       }
       set previous_clock $clock

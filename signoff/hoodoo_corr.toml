@@ -73,6 +73,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the flow puts one lockup latch (sg13g2_dllrq_1, reset tied high) where a scan chain passes from clk_reg flops to clk_core flops; it is transparent while clk_reg is low and holds the shifted bit through the high phase"
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "corr_reg_bridge"

@@ -1,0 +1,40 @@
+# Rebuffer chain removal
+
+# repair_timing can string dozens of small rebuffer cells along a path that it
+# then fails to fix (run R08: 42 one-drive buffers, 4.5 ns, on a lane path).
+# The chains are removed, their nets repaired for slew, and setup repaired once
+# more without buffering. Hook scripts are sourced inside a procedure, so this
+# one is defined globally.
+proc ::remove_rebuffer_chains {stage} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] != $inst && [string match rebuffer* [[$other getInst] getName]]} {
+          lappend chain [$inst getName]
+        }
+      }
+    }
+  }
+  set chain [lsort -unique $chain]
+  puts "$stage: [llength $chain] rebuffer cells in chains"
+  # remove_buffers with no argument strips every buffer, the clock tree too
+  if {[llength $chain] == 0} {
+    return 0
+  }
+  remove_buffers {*}$chain
+  estimate_parasitics -placement
+  repair_design_helper
+  repair_timing_helper -setup -skip_buffering
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 3
+  return [llength $chain]
+}
