@@ -88,7 +88,7 @@ export SRAM_CLOCK_LEAD = 0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
-export GRT_ADJUST_VERTICAL = 0.15
+export GRT_ADJUST_VERTICAL = 0.12
 export GRT_ADJUST_HORIZONTAL = 0.25
 # The overflow over the bank rows grew again after the 10th extra iteration
 # (1,172, then 3,889 and 7,715 at the 20th and 30th), so the route stops at

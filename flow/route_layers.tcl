@@ -7,6 +7,8 @@
 # the macros leave no track, because the center channel beside it was full;
 # the detailed router left all of its 276 markers on those nets, and none in
 # the channels where the global route had overflowed by one or two tracks.
+# At 0.15 and 0.25 one gcell at the head of the center channel still
+# overflowed after ten rounds; 0.12 and 0.25 route with none.
 foreach layer {Metal2 Metal4} {
   set_global_routing_layer_adjustment $layer $::env(GRT_ADJUST_VERTICAL)
 }

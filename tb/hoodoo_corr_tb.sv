@@ -48,11 +48,23 @@ module hoodoo_corr_tb;
   wire [31:0] reg_rdata;
   wire [7:0] scan_out;
 
+  // Relay the reset and test pins from module processes
+  // A netlist gate fed only by variables that class tasks write (the shared
+  // test_mode and rst_core_n gate of the synthesized reset muxes) is never
+  // evaluated again by the gate simulator, so these pins reach the block
+  // through copies.
+  logic rst_core_pin_n = 1'b1;
+  logic rst_reg_pin_n = 1'b1;
+  logic test_mode_pin = 1'b0;
+  initial forever begin @(rst_core_n); rst_core_pin_n = rst_core_n; end
+  initial forever begin @(rst_reg_n); rst_reg_pin_n = rst_reg_n; end
+  initial forever begin @(test_mode); test_mode_pin = test_mode; end
+
   hoodoo_corr dut (
     .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(rst_core_pin_n),
     .clk_reg(clk_reg),
-    .rst_reg_n(rst_reg_n),
+    .rst_reg_n(rst_reg_pin_n),
     .smp_valid(smp_valid),
     .smp_data(smp_data),
     .res_ready(res_ready),
@@ -62,7 +74,7 @@ module hoodoo_corr_tb;
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .scan_en(scan_en),
-    .test_mode(test_mode),
+    .test_mode(test_mode_pin),
     .scan_in(scan_in),
     .res_valid(res_valid),
     .res_data(res_data),
