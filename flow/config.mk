@@ -94,12 +94,15 @@ export GRT_ADJUST_HORIZONTAL = 0.25
 # (1,172, then 3,889 and 7,715 at the 20th and 30th), so the route stops at
 # the 10th and leaves the rest to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Repair slew, capacitance, setup and hold on global routing parasitics, and
-# repair antennas before detailed routing. Both were skipped in run R08, whose
-# overflow made each incremental route too slow; it left 949 slew misses.
+# Repair slew, capacitance, setup and hold on global routing parasitics. This
+# was skipped in run R08, whose overflow made each incremental route too slow,
+# and left 949 slew misses.
 export SKIP_INCREMENTAL_REPAIR = 0
-export SKIP_ANTENNA_REPAIR = 0
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+# Antennas are repaired after detailed routing only. The antenna repair after
+# global routing ends in an incremental route that allows no overflow, and
+# stopped the stage on 31 overflows at the head of the center channel (GRT-0232,
+# run R10).
+export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_DETAIL_ROUTE_TCL = flow/trunk_rule.tcl
