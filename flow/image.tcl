@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 set odb_file [expr {[info exists ::env(IMAGE_ODB)] ? $::env(IMAGE_ODB) : "build/flow/results/3_place.odb"}]
 set image_file [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "build/flow/images/place.png"}]

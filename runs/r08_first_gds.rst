@@ -75,3 +75,40 @@ chain passes from clk_core to clk_reg without a lockup latch. The sign-off
 command times it in func mode, with scan_en held at 0. The next stitch must
 order chain 0 so that it never passes from clk_core to clk_reg, or put a
 lockup latch there too.
+
+Full sign-off run on the R08 database
+-------------------------------------
+
+The whole ``signoff run signoff/hoodoo_corr.toml`` (every group, six jobs)
+ran afterwards on the same database, without ``make``, so no flow stage was
+rebuilt. It took 48 minutes, most of them in the DRC deck.
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, placement, grid, coverage, macros, parasitics,
+         corners, constrained, exceptions, sdc, mutants, goals
+   FAIL  equiv, rtl, crossings, power, ir   (each passed; their pending rows were stale)
+   OPEN  gatesim      resets test: no acknowledge for register 0x00, synthesized and final netlists
+   OPEN  structure    latch scan_lockup_0_0 not listed under [[allow]]
+   OPEN  lvs          1 short, from the routing shorts over the top bank row
+   OPEN  drc          6 M4.b, 2 M4.e, 2 V4.b, all over the top bank row
+   figures: power_mw=116.09 ir_drop_pct=0.330 ir_drop_mv=3.961 drc_violations=10
+            setup_slack_shift_slow_ns=1.003 hold_slack_shift_fast_ns=-0.122
+
+The gate simulation failure was traced to the gate simulator, not to the
+netlist. Synthesis shares one NAND between the two test-mode reset muxes, fed
+only by ``rst_core_n`` and ``test_mode``, which the bench drives from class
+tasks; the simulator computed that gate once at time 0 and never again, so
+the core stayed in reset after the test-mode reset. The bench now relays
+these pins through module-level processes (commit ed3eb7b), with which the
+synthesized netlist passed all eleven tests at four initial values and the
+final netlist passed the resets test, in a rebuilt copy of the gate
+simulation.
+
+``make check-em SIGNOFF_OUT=build/signoff/full_r08`` on the IR run's grid
+currents:
+
+.. code-block:: text
+
+   em:   VSS  Metal1       0.473  VSS Metal1 (1352.2150, 1085.3550) to (1352.3800, 1084.8600) width 0.260 um: 0.1230 mA, limit 0.2600 mA
+   em: EM CHECK PASS: no segment or via over its DC current limit, worst ratio 0.473

@@ -111,3 +111,14 @@ stood before their first commit (c440b7a).
      - 810 router markers
      - 1,992,769
      - r08_first_gds.rst
+   * - R09
+     - d13a11b
+     - 40
+     - global route (stopped in repair)
+     - -0.05 after the tree, -0.797 at global route
+     - -9.8 at global route
+     - +0.05
+     - 0 with 0.12 vertical derating (41 with 0.15)
+     - not routed
+     - 1,986,446 after the tree
+     - r09_route_derating.rst
