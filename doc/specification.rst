@@ -445,9 +445,12 @@ Scan
 ----
 
 The flow inserts full scan in 8 chains of mux-D flops. The clock gates are
-sg13g2_slgcp_1 cells with ``scan_en`` on SCE. The ``clk_reg`` flops sit at the
-end of one chain behind a lockup latch. In the RTL, ``scan_in`` is unused and
-``scan_out`` is tied low until the flow connects the chains.
+sg13g2_slgcp_1 cells with ``scan_en`` on SCE. The ``clk_reg`` flops come
+first in one chain, and a lockup latch follows them where the chain passes to
+the ``clk_core`` flops. A chain never passes from ``clk_core`` to ``clk_reg``,
+because func mode times that scan input as a path between the two clocks. In
+the RTL, ``scan_in`` is unused and ``scan_out`` is tied low until the flow
+connects the chains.
 
 Clock distribution
 ------------------
@@ -462,7 +465,12 @@ project's trunk check shows every trunk net on those layers at that width.
 ``clk_reg`` has a small tree near the west edge.
 
 The SRAM clock arrival is a planned figure, because it trades the read path
-against the hold requirement of the macro inputs (see Timing budgets).
+against the hold requirement of the macro inputs (see Timing budgets). The
+SRAM clock pins are left where the tree builder balances them with the
+registers. Moved two buffer levels up the tree, they were clocked 0.17 ns
+early after the tree but later than the registers once routed, with clock
+transitions over the 0.4 ns limit, so the read path takes the balanced
+arrival and the macro inputs get delay cells for hold.
 
 
 Floorplan
