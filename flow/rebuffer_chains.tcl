@@ -5,7 +5,7 @@
 # The chains are removed, their nets repaired for slew, and setup repaired once
 # more without buffering. Hook scripts are sourced inside a procedure, so this
 # one is defined globally.
-proc ::remove_rebuffer_chains {stage} {
+proc ::remove_rebuffer_chains {stage {parasitics -placement}} {
   set chain {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match rebuffer* [$inst getName]]} {
@@ -30,11 +30,11 @@ proc ::remove_rebuffer_chains {stage} {
     return 0
   }
   remove_buffers {*}$chain
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
   repair_design_helper
   repair_timing_helper -setup -skip_buffering
   detailed_placement
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
   report_worst_slack -max -digits 3
   return [llength $chain]
 }
