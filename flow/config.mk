@@ -71,7 +71,14 @@ export GPL_TIMING_DRIVEN = 1
 # Placement repair
 export PLACE_REPAIR_TCL = flow/place_repair.tcl
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 0.05
+# Margins for the extracted routing
+# With 0.05 ns of hold margin and none for slew and capacitance, the routed
+# block of run R10 missed hold by 0.028 ns at fast on an SRAM address, and
+# slew at 270 pins and capacitance at 6 SRAM outputs at slow, partly on nets
+# that took antenna diodes after the last repair.
+export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # Clock tree
 # CTS_ARGS replaces the stock flags, so cluster size and buffer distance are
