@@ -11,19 +11,19 @@ puts "synth_keep: [llength $kept] registers kept"
 # Keep each lane's own pipeline control flops
 # The four lanes load the same control in every cycle, so opt_merge folded
 # each signal into one flop that drove all four lanes across the die, with
-# about 1.1 ns of buffers ahead of the lane read-modify-write adders.
-set lane_control {}
+# about 1.1 ns of buffers ahead of the lane read-modify-write adders. The
+# keep goes on the flop cells themselves, which the front end names after the
+# signal that they drive.
+set lane_flops {}
 foreach stage {in access add store} {
   foreach signal {finish rail_i rail_q read write} {
-    lappend lane_control ${stage}_$signal
+    lappend lane_flops "corr_lane*/c:\$driver\$${stage}_$signal"
   }
 }
-lappend lane_control slot_done
-set lane_wires {}
-foreach name $lane_control {
-  lappend lane_wires "corr_lane*/w:$name"
-}
-set lane_selection [concat $lane_wires %ci1:+\[Q\] c:* %i t:\$*dff* %i]
-set lane_kept [tee -q -s result.string select -list {*}$lane_selection]
-setattr -set keep 1 {*}$lane_selection
+lappend lane_flops "corr_lane*/c:\$driver\$slot_done"
+set lane_kept [tee -q -s result.string select -list {*}$lane_flops]
+setattr -set keep 1 {*}$lane_flops
 puts "synth_keep: [llength $lane_kept] lane control flops kept"
+if {[llength $lane_kept] != 80} {
+  error "synth_keep: expected 80 lane control flops, found [llength $lane_kept]"
+}
