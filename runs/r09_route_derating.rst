@@ -63,7 +63,8 @@ minutes, when the run was stopped. The path starts at ``u_lane3.add_read``:
 synthesis had folded the four lanes' equal control flops into one each, so
 that one flop drove all four lanes across the die through five buffers
 (1.1 ns), with its clock 0.37 ns later than the lane 1 capture clock. The 80
-lane control flops are now kept apart in synthesis (commit 2ecbe0b), and run
-R10 starts from there.
+lane control flops were to be kept apart in synthesis from commit 2ecbe0b
+on, but that commit put the keep on their output wires, which does not stop
+the merge (see R10); commit 0ac156a puts it on the flop cells.
 
 Not done in this run: detailed routing, and any check after global routing.

@@ -122,3 +122,14 @@ stood before their first commit (c440b7a).
      - not routed
      - 1,986,446 after the tree
      - r09_route_derating.rst
+   * - R10
+     - 31499a9
+     - 40
+     - GDS and full sign-off (clean checkout)
+     - -1.203 (sign-off, func slow)
+     - -61.48
+     - -0.028 (fast)
+     - 31 (27 gcells)
+     - 0 router markers, 0 DRC
+     - 2,012,539
+     - r10_clean_signoff.rst
