@@ -105,7 +105,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # was skipped in run R08, whose overflow made each incremental route too slow,
 # and left 949 slew misses.
 export SKIP_INCREMENTAL_REPAIR = 0
-export POST_GLOBAL_ROUTE_TCL = flow/route_repair.tcl
 # Antennas are repaired after detailed routing only. The antenna repair after
 # global routing ends in an incremental route that allows no overflow, and
 # stopped the stage on 31 overflows at the head of the center channel (GRT-0232,
