@@ -133,3 +133,14 @@ stood before their first commit (c440b7a).
      - 0 router markers, 0 DRC
      - 2,012,539
      - r10_clean_signoff.rst
+   * - R11
+     - 0ac156a
+     - 40
+     - global route (stopped, out of memory)
+     - -0.31 after the tree, -0.590 at global route
+     - -6.3 at global route
+     - +0.10 after the tree
+     - 6
+     - not routed
+     - 2,004,833 at global route
+     - r11_lane_flops_trial.rst

@@ -95,8 +95,9 @@ Not run yet: the hand-off views (`make views`) on the routed block and `signoff 
 The commits after 31499a9 change the flow for the next run, which has not been signed off:
 
 - 0ac156a puts the lane keep on the flop cells, so each lane has its own control flops (8,043 scan flops in all).
-- 417beca strips rebuffer chains after the repair at global routing, as after placement and the tree.
 - 7375c5a repairs with 0.1 ns of hold margin, 30% slew margin and 20% capacitance margin.
+
+A trial run of these (R11) cut the global route overflow from 31 to 6 and the setup at global routing from -1.166 to -0.590 ns, but the rebuffer chain removal that it also ran after global routing (417beca) grew to 35 GB and was stopped by the kernel, so 5d21ef6 takes that step out again.
 
 Still open beyond these: the lane read-modify-write adder, whose ripple carry takes about 6.5 ns at slow with the placed wires and meets 0.41 ns of clock skew against it (-0.31 ns after the tree of the next run, on placement parasitics), the overflow at the head of the center channel, the two antenna nets, the trunk pieces off Metal4 and Metal5, the clock skew among the clk_core registers, and a scripted repair on the routed database. A first trial of that repair (repair, incremental global route and detailed route on the R08 database) left 721,160 router markers after one round and was set aside.
 
