@@ -43,7 +43,12 @@ pass.
 
 The four failed checks passed; they failed only on stale pending rows, which
 commit 8eb167b removes. The sign-off command then ran once more on the same
-database with that pending list (see below).
+database with that pending list:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN hoodoo_corr (not signed off): 26 passed; open: antenna, slack, clocks, electrical
 
 .. list-table:: Sign-off figures of run R10
    :header-rows: 1

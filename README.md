@@ -6,7 +6,7 @@
 
 The picture is the routed block of run R10 (written by `flow/image.tcl`, `make picture-routed`): the correlator array in the north band, the bank block against the south edge with a lane in each channel, the 80 um channel between the bank columns, the readout fence (grey square) at its head, the code memory in the south-west corner and the data pins on the north edge. `doc/images/place.png` shows the placement of run R07.
 
-**Status: not signed off.** A full `make signoff` from a clean checkout of commit 31499a9 (run R10) rebuilt the block from synthesis to GDS and ran the sign-off command and every own check. The sign-off command passes lock, design, size, bench, structure, placement, crossings, grid, coverage, equivalence, RTL and gate simulation, mutants, macros, corners, parasitics, constraints, routing, power, IR, DRC and LVS. Antenna, slack, clocks and electrical are open, and so is the own trunk check. In that run its verdict was SIGNOFF FAIL, because routing, DRC, LVS and the record also failed on pending rows whose items had passed; those rows are removed at 8eb167b, and the verdict of the sign-off command on the same database with that list is given in runs/r10_clean_signoff.rst. Every open item is listed below and in `signoff/pending`. Commits after 31499a9 change the flow for the next run (see Next steps) and are not in these figures.
+**Status: not signed off.** A full `make signoff` from a clean checkout of commit 31499a9 (run R10) rebuilt the block from synthesis to GDS and ran the sign-off command and every own check. The sign-off command passes lock, design, size, bench, structure, placement, crossings, grid, coverage, equivalence, RTL and gate simulation, mutants, macros, corners, parasitics, constraints, routing, power, IR, DRC and LVS. Antenna, slack, clocks and electrical are open, and so is the own trunk check. In that run its verdict was SIGNOFF FAIL, because routing, DRC, LVS and the record also failed on pending rows whose items had passed; those rows are removed at 8eb167b, and the sign-off command on the same database with that list gives SIGNOFF OPEN (26 passed; open: antenna, slack, clocks, electrical). CI (`bash .ci/run`) passed on b86d47d. Every open item is listed below and in `signoff/pending`. Commits after 31499a9 change the flow for the next run (see Next steps) and are not in these figures.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
