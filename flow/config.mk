@@ -39,8 +39,11 @@ export SYNTH_CANONICALIZE_TCL = flow/synth_keep.tcl
 export ABC_AREA = 1
 
 # Floorplan
+# The outline is frozen with the RTL: 2419.20 x 1512.00 um of core for 48%
+# starting utilization at an aspect of 1.6, and a die of 2439.36 x 1534.68 um.
 export CORE_UTILIZATION_PCT = 48
-export CORE_ASPECT = 1.6
+export CORE_WIDTH_UM = 2419.20
+export CORE_HEIGHT_UM = 1512.00
 export CORE_MARGIN_UM = 10
 export PRE_FLOORPLAN_TCL = flow/core_size.tcl
 export MAKE_TRACKS = flow/make_tracks.tcl
@@ -50,7 +53,9 @@ export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export IO_CONSTRAINTS = flow/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export LANE_CHANNEL_UM = 90
-export COLUMN_CHANNEL_UM = 80
+# At 80 um the center channel was full at its head, and the global route cut
+# across the inner corners of the top bank row there (31 overflows, run R10).
+export COLUMN_CHANNEL_UM = 120
 export TAPCELL_TCL = flow/rows.tcl
 export MACRO_HALO_UM = 10
 export SLIVER_UM = 60
@@ -61,9 +66,11 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/regions.tcl
 export READOUT_FENCE_UM = 320
+export READOUT_CORRIDOR_UM = 20
 # The placement improver moves fenced cells out of their region
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/capture_flops.tcl
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
@@ -112,7 +119,6 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 30
-export PRE_DETAIL_ROUTE_TCL = flow/trunk_rule.tcl
 export TRUNK_NDR_TCL = build/grade/trunk_ndr.tcl
 export OR_SEED = 7
 

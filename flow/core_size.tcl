@@ -7,10 +7,13 @@ set tally [netlist_tally]
 set cell_area [expr {[dict get $tally logic_area] + [dict get $tally tie_area] + [dict get $tally scan_flop_area]}]
 set macro_area [dict get $tally macro_area]
 
-# Size the core for the target utilization and aspect ratio
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION_PCT)}]
-set width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-set height [expr {$width / $::env(CORE_ASPECT)}]
+# Take the outline frozen with the RTL
+# The core was sized once from the frozen netlist for 48% starting
+# utilization and an aspect of 1.6. Synthesis of the same RTL varies by a few
+# tenths of a percent, so the outline is fixed here and the utilization is
+# reported and checked instead.
+set width $::env(CORE_WIDTH_UM)
+set height $::env(CORE_HEIGHT_UM)
 
 # Snap the core to whole sites and rows
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -42,8 +45,9 @@ foreach channel [list stdout $report] {
     [dict get $tally flops] [dict get $tally flop_area] [dict get $tally scan_flop_area]]
   puts $channel [format "core_size: %d buffers left out, %.0f um2" [dict get $tally buffers] [dict get $tally buffer_area]]
   puts $channel [format "core_size: %d macros, %.0f um2" [dict get $tally macros] $macro_area]
-  puts $channel [format "core_size: core %.2f x %.2f um at %s%% utilization, %.3f mm2" \
-    $width $height $::env(CORE_UTILIZATION_PCT) [expr {$width * $height / 1e6}]]
+  puts $channel [format "core_size: core %.2f x %.2f um, %.3f mm2, %.2f%% utilization (planned %s%%)" \
+    $width $height [expr {$width * $height / 1e6}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] $::env(CORE_UTILIZATION_PCT)]
   puts $channel "core_size: CORE_AREA $::env(CORE_AREA)"
   puts $channel "core_size: DIE_AREA $::env(DIE_AREA)"
 }

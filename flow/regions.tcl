@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
 }
 set center [expr {($west_edge + $east_edge) / 2}]
 set half_width [expr {round($::env(READOUT_FENCE_UM) / 2.0 * $dbu)}]
-set fence_bottom [expr {$bank_top + $::env(MACRO_HALO_UM) * $dbu}]
+# The fence stands off the bank block by the halo and a routing corridor, so
+# that the east-west wires at the head of the center channel pass below it.
+set fence_bottom [expr {$bank_top + round(($::env(MACRO_HALO_UM) + $::env(READOUT_CORRIDOR_UM)) * $dbu)}]
 set fence_top [expr {$fence_bottom + round($::env(READOUT_FENCE_UM) * $dbu)}]
 
 # Collect the readout flops and the logic cone in front of them
@@ -79,3 +81,14 @@ dict for {name inst} $members {
 puts [format "regions: readout, %d named and %d other cells, %.0f um2 in a %.0f um square at x = %.1f um, y = %.1f um" \
   $named [expr {[dict size $members] - $named}] $area $::env(READOUT_FENCE_UM) \
   [expr {$center / double($dbu)}] [expr {$fence_bottom / double($dbu)}]]
+
+# Keep routing room at the head of the center channel
+# The corridor between the bank block and the fence takes no cells, and the
+# center channel takes cells up to 30% of its area, so that repair buffers
+# still fit. At 80 um and open to the placer, the channel head overflowed.
+set corridor [odb::dbBlockage_create $block [expr {$center - $half_width}] $bank_top \
+  [expr {$center + $half_width}] $fence_bottom]
+set channel [odb::dbBlockage_create $block $west_edge [$core yMin] $east_edge $bank_top]
+$channel setMaxDensity 30.0
+puts [format "regions: corridor %.1f um high under the fence, center channel %.1f um wide at 30%% density" \
+  [expr {($fence_bottom - $bank_top) / double($dbu)}] [expr {($east_edge - $west_edge) / double($dbu)}]]

@@ -21,6 +21,9 @@ foreach layer {Metal3 Metal5} {
 # nets go there too, since the router takes one layer range for all clocks.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
+# Put the trunk rule on the trunk nets
+source flow/trunk_rule.tcl
+
 # Allow the remaining overflow in the incremental routes too
 # The stage ends with an incremental route that gets none of
 # GLOBAL_ROUTE_ARGS and fails on any overflow, so -allow_congestion is added

@@ -27,3 +27,10 @@ puts "synth_keep: [llength $lane_kept] lane control flops kept"
 if {[llength $lane_kept] != 80} {
   error "synth_keep: expected 80 lane control flops, found [llength $lane_kept]"
 }
+
+# Keep the lane adders apart from the flat netlist
+# ABC recovers area on every path up to the deepest cone of the flat design,
+# which turned the lane adders into ripple carry chains of about 6.5 ns at slow.
+# In a module of their own they are mapped for their own depth.
+setattr -mod -set keep_hierarchy 1 {corr_saturating_adder$*}
+puts "synth_keep: [llength [tee -q -s result.string select -list A:keep_hierarchy]] modules kept apart"

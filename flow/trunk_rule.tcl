@@ -1,10 +1,10 @@
 # Trunk rule
 
-# Give each trunk net the double width and spacing rule before detailed routing
+# Give each trunk net the double width and spacing rule before global routing
 # A trunk net is a clock net that drives no register, latch or SRAM clock pin.
-# The rule is assigned after global routing, because the global router drops
-# it from congested nets one at a time, with a full round of iterations for
-# each. The global router has kept every clock net on Metal4 and Metal5.
+# Assigned only before detailed routing (runs R08 to R10), the rule reserved no
+# tracks in the global route, and the detailed router left Metal2 and Metal3
+# detours of up to 34 um on 276 of 1,484 trunk nets.
 source $::env(TRUNK_NDR_TCL)
 set block [ord::get_db_block]
 set pending {}

@@ -77,8 +77,6 @@ module corr_lane #(
   logic [23:0] base_q;
   logic [23:0] addend_i;
   logic [23:0] addend_q;
-  logic [24:0] total_i;
-  logic [24:0] total_q;
   logic [23:0] sum_i;
   logic [23:0] sum_q;
 
@@ -233,10 +231,17 @@ module corr_lane #(
   assign addend_i = add_window ? window_value : {{10{access_dump_i[13]}}, access_dump_i};
   assign addend_q = add_window ? window_value : {{10{access_dump_q[13]}}, access_dump_q};
 
-  assign total_i = {base_i[23], base_i} + {addend_i[23], addend_i};
-  assign total_q = {base_q[23], base_q} + {addend_q[23], addend_q};
-  assign sum_i   = (total_i[24] != total_i[23]) ? {total_i[24], {23{!total_i[24]}}} : total_i[23:0];
-  assign sum_q   = (total_q[24] != total_q[23]) ? {total_q[24], {23{!total_q[24]}}} : total_q[23:0];
+  corr_saturating_adder u_adder_i (
+    .base   (base_i),
+    .addend (addend_i),
+    .sum    (sum_i)
+  );
+
+  corr_saturating_adder u_adder_q (
+    .base   (base_q),
+    .addend (addend_q),
+    .sum    (sum_q)
+  );
 
   // Register the sums for port B
   always_ff @(posedge clk or negedge rst_n) begin

@@ -87,3 +87,7 @@ load_ff = 30
 [[goal]]
 figure = "bench_msps"              # FIGURE msps from the sustained workload run
 min = 68.75
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 2439.36 x 1534.68 um, 48% starting utilization
+max = 3743700
