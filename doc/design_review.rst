@@ -7,7 +7,11 @@ work, and a second reading of the plan added two more cases. Each row gives a
 case that fails on the plan as first written, how serious it is, the fix that
 the specification now carries, and the testbench run or flow run that shows
 the fix. Testbench runs are named by their ``+test=`` argument. No
-requirement was eased.
+requirement was eased. The floorplan change of run R12 (wider center channel,
+routing corridor under the readout fence, SRAM capture flops at their pins and
+the lane adder kept apart in synthesis) was reviewed the same way, from the
+requirements and the specification alone, before the run; its rows are FR-1
+to FR-5.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +154,46 @@ requirement was eased.
        channel. The overflow fell to 636 after 10 iterations (run R07), still
        at the head of the channel, where all four lanes' read data enter.
      - Global route overflow of run R07; open until it reaches zero
+   * - FR-1
+     - The wider center channel and the corridor under the readout fence add
+       about 36,000 um2 of placeable area at 33% cell density. Left open, the
+       placer fills them with array, lane and buffer cells, whose pins take
+       Metal2 where the channel head overflowed.
+     - Moderate
+     - The corridor is a placement blockage. A partial blockage that held the
+       center channel to 30% of cells stopped the global placer, which
+       counted it against the readout fence (GPL-0301), so the channel
+       stays open to the placer.
+     - Global route overflow of run R12
+   * - FR-2
+     - The corridor is not sized from the wire count. About 156 of the 250
+       wires at the channel head jog east or west under the fence, and the
+       20 um added to the halo gives about 41 tracks per horizontal layer.
+     - Minor
+     - None for R12. The jogs may still route over the fenced readout, and
+       the Metal3 use under the fence in the R12 global route decides.
+     - Congestion report of run R12
+   * - FR-3
+     - A module of its own does not choose a faster adder by itself, so the
+       lane's E2 to E3 path rested on an unsupported figure.
+     - Moderate
+     - Measured on the synthesized netlist at slow without wires, the lane
+       store paths take 4.37 ns in their own module against 8.49 ns in the
+       flat netlist. The netlist keeps the eight adders as modules, so their
+       cells carry a hierarchical name; flattening after mapping is open.
+     - Synthesis of fa4abd7, and the tree stage of the same RTL in trial T1
+   * - FR-4
+     - The rule for which flops move to the SRAM pins was loose, and a move
+       after repair would leave the buffering of the old positions.
+     - Minor
+     - Every flop that an SRAM data output drives moves, 224 in all (eight
+       banks with 24 used bits and the code memory with 32). The move runs
+       after global placement and before repair, and leaves the flops free
+       for legalization and hold repair.
+     - Placement log of run R12
+   * - FR-5
+     - The specification and the flow gave different outlines.
+     - Minor
+     - The outline is stated once in the specification, fixed in the flow at
+       the die of run R10, and checked against the die area goal.
+     - Floorplan check and sign-off goals of run R12

@@ -83,12 +83,9 @@ puts [format "regions: readout, %d named and %d other cells, %.0f um2 in a %.0f 
   [expr {$center / double($dbu)}] [expr {$fence_bottom / double($dbu)}]]
 
 # Keep routing room at the head of the center channel
-# The corridor between the bank block and the fence takes no cells, and the
-# center channel takes cells up to 30% of its area, so that repair buffers
-# still fit. At 80 um and open to the placer, the channel head overflowed.
-set corridor [odb::dbBlockage_create $block [expr {$center - $half_width}] $bank_top \
-  [expr {$center + $half_width}] $fence_bottom]
-set channel [odb::dbBlockage_create $block $west_edge [$core yMin] $east_edge $bank_top]
-$channel setMaxDensity 30.0
-puts [format "regions: corridor %.1f um high under the fence, center channel %.1f um wide at 30%% density" \
-  [expr {($fence_bottom - $bank_top) / double($dbu)}] [expr {($east_edge - $west_edge) / double($dbu)}]]
+# The corridor between the bank block and the fence takes no cells. A partial
+# blockage that held the center channel to 30% of cells stopped the global
+# placer, which counted it against the readout fence (GPL-0301 at 263%), so the
+# channel stays open.
+odb::dbBlockage_create $block [expr {$center - $half_width}] $bank_top [expr {$center + $half_width}] $fence_bottom
+puts [format "regions: corridor %.1f um high under the fence" [expr {($fence_bottom - $bank_top) / double($dbu)}]]
