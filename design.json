@@ -11,6 +11,7 @@
     "rtl/corr_lag.sv",
     "rtl/corr_group.sv",
     "rtl/corr_array.sv",
+    "rtl/corr_saturating_adder.sv",
     "rtl/corr_lane.sv",
     "rtl/corr_readout.sv",
     "rtl/corr_event_counter.sv",

@@ -60,6 +60,8 @@ Correlator array              ``corr_array``, ``corr_group``, ``corr_lag``    ``
                               (``u_array``)                                   merge register per transmitter in each group
 Accumulator lanes             ``corr_lane`` (``u_lane0`` to ``u_lane3``)      Read-modify-write of the segment sums, 24-bit saturating add, readout
                                                                               and window ports, one lane per transmitter
+Lane adders                   ``corr_saturating_adder`` (``u_adder_i``,       24-bit saturating add of the base word and the operand
+                              ``u_adder_q`` in each lane)
 Banks                         ``corr_bank`` (``u_bank_i``, ``u_bank_q`` in    Wrapper of one RM_IHPSG13_2P_256x32_c2_bm_bist, port A reads and port B
                               each lane)                                      writes
 Readout                       ``corr_readout`` (``u_readout``)                Drains finished slots through a credit-counted output FIFO
@@ -460,8 +462,10 @@ down to the center of the array band and spreads as an H-tree on Metal5 and
 Metal4 to the lag clock gates (one per lag), the group and lane flops and the 17
 SRAM clock pins. A trunk net is any clock net that drives no register or macro
 clock pin. It is routed on Metal4 and Metal5 only, with a rule of twice the
-technology LEF's minimum width and spacing (0.40 um and 0.42 um). The
-project's trunk check shows every trunk net on those layers at that width.
+technology LEF's minimum width and spacing (0.40 um and 0.42 um). The rule
+and the layer range are assigned before global routing, so that the guides
+and the track use of the global route include them. The project's trunk
+check shows every trunk net on those layers at that width.
 ``clk_reg`` has a small tree near the west edge.
 
 The SRAM clock arrival is a planned figure, because it trades the read path
@@ -480,11 +484,12 @@ The outline is about 1.6:1 with the long edge north. It is sized at 48%
 utilization, counted with the scan flops in place and before the clock tree
 and repair. The first estimate at ``LAGS`` = 48 is 0.79 mm2 of cells (8,000
 scan flops at 63.5 um2 and 35,000 other cells at about 8 um2) and 0.82 mm2 of
-macros, so about 2.32 mm by 1.45 mm of core. The flow derives the outline
-from the synthesized netlist instead. At ``LAGS`` = 40 it counts 0.865 mm2 of
-cells with scan flops, 0.070 mm2 of tie cells and 0.820 mm2 of macros, which gives a
-core of 2418.24 um by 1512.00 um and a die of 2438.40 um by 1534.68 um
-(run R03).
+macros, so about 2.32 mm by 1.45 mm of core. The outline is frozen with the
+RTL at a core of 2419.20 um by 1512.00 um and a die of 2439.36 um by
+1534.68 um (3,743,637 um2), sized from the netlist of run R10 (0.936 mm2 of
+cells with scan flops and ties, 0.820 mm2 of macros). The flow sets this
+outline and reports the starting utilization, which must stay within one
+point of 48%.
 
 =====================================  =====================  =====
 Macro                                  Size (um)              Count
@@ -499,12 +504,14 @@ Bank block
    up) and Q bank (pins down) face each other across a channel of about 90 um
    that holds the lane. Lanes 0 and 2 share the lower channel row and lanes 1
    and 3 the upper one, with lanes 0 and 1 in the west column. The pairs stand
-   back to back, and an 80 um channel runs north-south between the columns,
-   so the block is about 1,486 um by 745 um. The lane channels open to the
+   back to back, and a 120 um channel runs north-south between the columns,
+   so the block is about 1,526 um by 745 um. The lane channels open to the
    west and east, where the dump buses enter, and to the center channel, which
    carries the lower lanes' wires to the array. Without the center channel the
    first global route overflowed in about 20,000 places over the banks
-   (run R04). The macros keep their
+   (run R04). At 80 um the channel was full at its head, where the global
+   route cut across the inner corners of the top bank row (31 overflows,
+   run R10). The macros keep their
    native orientation or its mirror, so their Metal4 supply pins stay
    vertical and the Metal5 stripes cross them.
 
@@ -522,8 +529,16 @@ Readout
    The readout and the logic in front of its flops are fenced in a 320 um
    square at the head of the center channel, so its wires to every lane run
    along the lane channels and up the center channel, with no bank row
-   between. Left free, the placer spread it over the lane channels, and the
+   between. The fence stands 30 um above the bank block (the 10 um macro
+   halo and a 20 um corridor that takes no cells), so that the wires which
+   turn east or west at the channel head pass below it. Left free, the placer spread it over the lane channels, and the
    global route overflowed over the bank rows (runs R05 and R06).
+
+SRAM capture flops
+   The flop that each SRAM data output drives is placed just outside the
+   macro halo, centered on its pin, after global placement and before
+   repair. Left to the placer, these flops moved up to 330 um away, and six
+   outputs drove more than 64 fF at slow (run R10).
 
 Dump buses
    The group dump registers are merged per transmitter at the west and east
@@ -586,6 +601,10 @@ SRAM read              5.32 ns clock to output at slow, 5.92 ns derated, so abou
 SRAM inputs            0.85 to 1.4 ns of hold at slow, so expect delay cells on every timed
                        macro input
 Accumulation loop      Clock to Q, XOR, 14-bit add and restart select, about 4.5 ns derated
+Lane add (E2 to E3)    Clock to Q, base and operand select, 25-bit add and saturation. Synthesis
+                       keeps the adder as a module of its own, mapped for its own depth:
+                       4.37 ns at slow before wires, against 8.49 ns as a ripple chain in the
+                       flat netlist
 Sample broadcast       Issue register to group register across up to 1.2 mm, then two buffer
                        levels to 32 loads per bit
 =====================  ===========================================================================
