@@ -104,10 +104,9 @@ export SRAM_CLOCK_LEAD = 0
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
 export GRT_ADJUST_VERTICAL = 0.12
 export GRT_ADJUST_HORIZONTAL = 0.25
-# The overflow over the bank rows grew again after the 10th extra iteration
-# (1,172, then 3,889 and 7,715 at the 20th and 30th), so the route stops at
-# the 10th and leaves the rest to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Any overflow stops the stage. Run R12 routed with none after the tenth
+# iteration, once the center channel was widened.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 # Repair slew, capacitance, setup and hold on global routing parasitics. This
 # was skipped in run R08, whose overflow made each incremental route too slow,
 # and left 949 slew misses.

@@ -23,17 +23,3 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # Put the trunk rule on the trunk nets
 source flow/trunk_rule.tcl
-
-# Allow the remaining overflow in the incremental routes too
-# The stage ends with an incremental route that gets none of
-# GLOBAL_ROUTE_ARGS and fails on any overflow, so -allow_congestion is added
-# to it while overflow is left to the detailed router.
-if {[info commands ::orfs_global_route] eq ""} {
-  rename ::global_route ::orfs_global_route
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    ::orfs_global_route {*}$args
-  }
-}
