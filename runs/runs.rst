@@ -144,3 +144,14 @@ stood before their first commit (c440b7a).
      - not routed
      - 2,004,833 at global route
      - r11_lane_flops_trial.rst
+   * - R12
+     - 001a887
+     - 40
+     - global route (detailed routing running)
+     - +0.04 after the tree, +0.013 at global route
+     - 0.000 at global route
+     - +0.100 at global route
+     - 0
+     - not routed
+     - 2,023,013 at global route
+     - r12_adder_channel.rst

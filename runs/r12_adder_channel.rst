@@ -1,0 +1,75 @@
+=============================================
+R12 Lane adder, center channel and trunk rule
+=============================================
+
+Full run from a clean checkout of commit 001a887, eight threads, started
+with ``make gds``. The RTL keeps each lane's saturating adder as a module of
+its own, the outline is fixed at the R10 die, the center channel is 120 um
+wide with a 20 um corridor under the readout fence, the SRAM capture flops
+are placed at their pins after global placement, and the trunk rule is
+assigned before global routing. This record holds the stages up to global
+routing. Detailed routing had started when it was written.
+
+Cause
+-----
+
+The worst path of R10 and R11 ran from ``u_lane3.add_window`` to
+``u_lane3.store_sum_i[3]`` through about 24 NAND stages of a ripple carry
+chain, about 6.5 ns at slow. Synthesis had given the adder a Kogge-Stone
+structure, but ABC recovers area on every path up to the deepest cone of the
+flat design, and the lane adder was itself that cone, so it came out as a
+ripple chain. Mapped in a module of its own, it keeps its own depth:
+
+.. code-block:: text
+
+   flat netlist (R11 synthesis)      u_lane0.store_sum_i[22]/D   8.49 ns   slack -1.64
+   adder kept apart (fa4abd7)        u_lane1.store_sum_i[20]/D   4.37 ns   slack +2.49
+   (synthesized netlist, slow, no wires, ideal clocks; ABC buffers included)
+
+Logic area rose from 358,357 to 367,626 um2 (buffers and ties left out), because
+the flat design's deepest cone is now shorter and ABC recovers less area
+elsewhere. The starting utilization is 48.34% of the fixed core.
+
+The R10 global route overflowed in 27 gcells at the inner top corners of the
+top bank row, beside the head of the 80 um center channel (capacity 0, usage
+1): the channel head was full, and the router cut across the macro corners.
+
+Figures
+-------
+
+.. code-block:: text
+
+   core_size: core 2419.20 x 1512.00 um, 3.658 mm2, 48.34% utilization (planned 48%)
+   macros: bank block 1525.66 x 737.99 um at (456.96, 11.34), lane channels 90.72 um, west strip 446.88 um
+   regions: corridor 30.0 um high under the fence
+   capture_flops: 224 SRAM capture flops moved to their pins, farthest by 457.4 um
+   worst slack max -0.546 / +0.065                 (placement: before repair, after)
+   cts: clk_core registers: 7958 clock pins, arrival 2.474 to 3.143 ns, mean 2.730 ns
+   cts: clk_core SRAMs: 17 clock pins, arrival 2.475 to 2.950 ns, mean 2.687 ns
+   [INFO RSZ-0032] Inserted 1049 hold buffers.
+   worst slack max 0.04    worst slack min 0.10     (after the tree, placement parasitics)
+   cts: 1476 trunk nets under the trunk rule, 1895 leaf nets
+   Total          2729460        611003           22.39%             0 /  0 /  0
+   repair_timing (global route)  WNS -0.327 ns, 74 endpoints -> +0.013 ns; 238 hold buffers, hold +0.100
+   global route report: worst slack max -0.01, tns max -0.01
+
+==========================  ===============  ===============  ==============
+Figure                      R10              R11 (trial)      R12
+==========================  ===============  ===============  ==============
+Setup after the tree        not recorded     -0.31 ns         +0.04 ns
+Setup at global routing     -1.166 ns        -0.590 ns        +0.013 ns
+Hold at global routing      not recorded     -0.221 ns        +0.100 ns
+Global route overflow       31               6                0
+Trunk rule in global route  no               no               yes
+==========================  ===============  ===============  ==============
+
+A partial placement blockage that held the center channel to 30% of cells
+was tried first and stopped the global placer with GPL-0301 (263% in the
+readout fence), which counted the blockage against the fence. It was taken
+out (001a887), so the channel is open to the placer.
+
+Open after this stage: the register clock arrivals still spread over
+0.669 ns after the tree (stock tree builder, 1,476 trunk nets), the global
+route still runs with ``-allow_congestion`` although it ends at zero
+overflow, and detailed routing, the ECO stage and sign-off were not yet run
+on this database.

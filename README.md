@@ -6,23 +6,27 @@
 
 The picture is the routed block of run R10 (written by `flow/image.tcl`, `make picture-routed`): the correlator array in the north band, the bank block against the south edge with a lane in each channel, the 80 um channel between the bank columns, the readout fence (grey square) at its head, the code memory in the south-west corner and the data pins on the north edge. `doc/images/place.png` shows the placement of run R07.
 
-**Status: not signed off.** A full `make signoff` from a clean checkout of commit 31499a9 (run R10) rebuilt the block from synthesis to GDS and ran the sign-off command and every own check. The sign-off command passes lock, design, size, bench, structure, placement, crossings, grid, coverage, equivalence, RTL and gate simulation, mutants, macros, corners, parasitics, constraints, routing, power, IR, DRC and LVS. Antenna, slack, clocks and electrical are open, and so is the own trunk check. In that run its verdict was SIGNOFF FAIL, because routing, DRC, LVS and the record also failed on pending rows whose items had passed; those rows are removed at 8eb167b, and the sign-off command on the same database with that list gives SIGNOFF OPEN (26 passed; open: antenna, slack, clocks, electrical). CI (`bash .ci/run`) passed on b86d47d. Every open item is listed below and in `signoff/pending`. Commits after 31499a9 change the flow for the next run (see Next steps) and are not in these figures.
+**Status: not signed off.** A full `make signoff` from a clean checkout of commit 31499a9 (run R10) rebuilt the block from synthesis to GDS and ran the sign-off command and every own check. The sign-off command passes lock, design, size, bench, structure, placement, crossings, grid, coverage, equivalence, RTL and gate simulation, mutants, macros, corners, parasitics, constraints, routing, power, IR, DRC and LVS. Antenna, slack, clocks and electrical are open, and so is the own trunk check. In that run its verdict was SIGNOFF FAIL, because routing, DRC, LVS and the record also failed on pending rows whose items had passed; those rows are removed at 8eb167b, and the sign-off command on the same database with that list gives SIGNOFF OPEN (26 passed; open: antenna, slack, clocks, electrical). CI (`bash .ci/run`) passed on b86d47d. Every open item is listed below and in `signoff/pending`.
+
+Run R12 (clean checkout of 001a887) rebuilds the block with the lane adder kept apart in synthesis, the outline fixed at the R10 die, a 120 um center channel with a corridor under the readout fence, the SRAM capture flops at their pins and the trunk rule in the global route. It reached global routing with setup +0.013 ns, hold +0.100 ns and no overflow (placement parasitics after the tree: setup +0.04 ns). Its detailed routing, finishing and sign-off had not ended when this was written, so the table below still gives the routed figures of R10 except where R12 is named, and the R12 figures are estimates on global-route parasitics.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput | 68.75 Msps | 68.754 Msps (`FIGURE msps`, workload run) | R10 |
 | Core clock, setup at slow | 7.2727 ns, 0.22 ns uncertainty, 1.113 late cell derate | -1.203 ns in func, 200 endpoints, TNS -61.48 ns (lane paths behind a rebuffer chain); shift +1.187 ns; typical and fast met | R10 |
+| Core clock, setup at slow (estimate) | as above | +0.013 ns after repair on global-route parasitics, flow corners slow and fast | R12 |
 | Hold at slow, typical and fast | 0.05 ns uncertainty | -0.028 ns at fast, 5 SRAM address inputs, TNS -0.088 ns; slow +0.060, typical +0.012 | R10 |
+| Hold (estimate) | as above | +0.100 ns after repair with 0.1 ns margin on global-route parasitics | R12 |
 | Cells | about 30,000 planned | 44,674 logic cells at LAGS = 40 without buffers and ties (planned size corrected, see R01) | R10 |
-| Outline | about 1.6:1, long edge north | 2439.36 x 1534.68 um die (3,743,637 um2), 1.589:1 | R10 |
-| Starting utilization | 48% with scan flops | 48.0% of 3.658 mm2 core | R10 |
+| Outline | about 1.6:1, long edge north; die area goal at most 3,743,700 um2 | 2439.36 x 1534.68 um die (3,743,637 um2), 1.589:1, fixed in the flow | R12 |
+| Starting utilization | 48% with scan flops | 48.34% of 3.658 mm2 core | R12 |
 | Pins | data north in the shared order, register port west | floorplan check PASS | R10 |
 | Scan | 8 chains, full scan, clock gates | 8 chains of 1000 or 1001 flops, clk_reg flops first behind one lockup latch; scan shift simulation PASS on the routed netlist | R10 |
 | Clock transition | 0.4 ns at every corner | 0.259 ns slow, 0.238 ns typical, 0.231 ns fast, routed and extracted (`clock-report`) | R10 |
 | Clock pin slew (sign-off) | 150 ps at typical | 168.1 ps at one register clock pin | R10 |
 | Clock insertion and skew | recorded | clk_core 2.105 to 2.733 ns (mean 2.423) at the registers, SRAMs 2.648 to 3.003 ns (mean 2.770), skew 0.628 ns; clk_reg 0.711 to 0.748 ns, at slow | R10 |
 | Trunk rule on Metal4/Metal5 | 0.40 um width, 0.42 um spacing, no exception | `check-trunk` FAIL: 276 of 1,484 trunk nets have Metal2 or Metal3 pieces beyond pin access | R10 |
-| Global routing | no overflow | 31 overflows in 27 gcells at the head of the center channel | R10 |
+| Global routing | no overflow | 0 overflows after 10 iterations, trunk rule on 1,476 trunk nets (R10: 31) | R12 |
 | Detailed routing | no marker | 0 markers after both antenna rounds (356 and 21 diodes) | R10 |
 | Antennas | none over the ratio | 2 nets, ratios 316.02 and 218.69 against 200 | R10 |
 | Slew and capacitance | 1 ns, Liberty capacitance | 270 pins over the slew at slow (worst 1.91 ns), 6 SRAM outputs over 64 fF (worst 95.9 fF) | R10 |
@@ -36,7 +40,7 @@ The picture is the routed block of run R10 (written by `flow/image.tcl`, `make p
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
-Known weaknesses: the repair after global routing strings chains of single-drive rebuffer cells along lane paths that it then fails to fix (29 cells, 3.5 ns, on the worst path of R10). Flat synthesis folds the four lanes' equal control flops into one each, which then drives all four lanes across the die; the keep meant to stop this landed on the wires in R10 and is on the cells from 0ac156a. The global route still overflows at the head of the center channel, where the clock trunk and the read data of all four lanes meet. The clock tree builder leaves 0.63 ns of skew at slow among the clk_core registers. The global router drops the trunk rule from congested clock nets, so the rule is assigned before detailed routing, and the detailed router still puts short Metal2 and Metal3 pieces on 276 trunk nets. The EM limits of the technology LEF are stated for 105 C, and the slow corner is at 125 C. The bench relays `rst_core_n`, `rst_reg_n` and `test_mode` through module-level processes, because the gate simulator never evaluated again a netlist gate driven only from class tasks.
+Known weaknesses: the clock tree is still the stock builder's, with 1,476 trunk nets and register clock arrivals spread over 0.669 ns after the tree in R12 (0.628 ns at slow routed in R10); the tree that the specification describes, and the 0.30 ns skew bar in `clock-report`, are not done. The eight lane adders stay modules in the synthesized netlist, so their cells carry hierarchical names (`u_lane0.u_adder_i/_235_`); the netlist is not flattened after mapping. A partial placement blockage that would hold the center channel to 30% of cells stops the global placer (GPL-0301, counted against the readout fence), so the channel is open to the placer. The repair after global routing strung rebuffer chains along the lane paths in R10; R12 reached global routing with none. The trunk pieces off Metal4 and Metal5, the two antenna nets and the slew after the last antenna round are measured only on R10, and R12 assigns the trunk rule before global routing for the first time. The EM limits of the technology LEF are stated for 105 C, and the slow corner is at 125 C. The bench relays `rst_core_n`, `rst_reg_n` and `test_mode` through module-level processes, because the gate simulator never evaluated again a netlist gate driven only from class tasks.
 
 ## Tools
 
@@ -86,20 +90,17 @@ Coverage: 99.74% of lines and 99.72% of branches (`signoff --only coverage`). Th
 
 Mutants: 26 of 30 drawn mutants and 15 of 20 in control logic are caught (bars 26 and 14). Nine survive, and each is listed here as a weakness of the tests. The lost resets of `u_sequencer.readout_start` and `u_regs.u_sample_counter.event_seen` clear at the first clock edge in reset, so no legal reset shows them. `u_bridge.u_core_reset_copy.stage1` stuck at 1 only shortens the acknowledge delay after a core reset, which the specification leaves open. `u_readout.line_full` bit 0 stuck would show only with an odd `LAGS`. The lane input and address loads in idle cycles (`u_lane0.in_dump_i`, `u_lane2.access_addr`, `u_lane2.access_dump_i`, `u_lane1.store_addr`) still land before they are used, because operations are at least two cycles apart, and `u_lane0.rd_grant` during window operations needs RUN clear and every slot free, when the readout never issues. No better test for them has been found.
 
-RTL freeze: the RTL is frozen at commit 6eb147d, the last one that changed `rtl/`. From here an RTL change needs a reason from a report, a review or a failing test. The die that the outline gives at 48% starting utilization for this RTL is 2439.36 um by 1534.68 um, 3,743,637 um2 (core 3,657,830 um2), run R10. The outline follows the synthesized cell area, so it moves slightly with synthesis settings (2438.4 um wide in runs R03 to R08).
+RTL freeze: the RTL was frozen at commit 6eb147d. Commit fa4abd7 moves the lane's saturating add into a module of its own (`corr_saturating_adder`) without a change of function, for the R11 path report of about 6.5 ns of ripple carry on the lane add (runs/r12_adder_channel.rst); bench, coverage and mutants were run again on it (15 of 15 bench runs, 99.74% of lines, 99.71% of branches, mutants 26 of 30 and 15 of 20). The outline is fixed in the flow at the R10 die, 2439.36 um by 1534.68 um, 3,743,637 um2 (core 2419.20 by 1512.00 um).
 
 Not run yet: the hand-off views (`make views`) on the routed block and `signoff run --release`.
 
 ## Next steps
 
-The commits after 31499a9 change the flow for the next run, which has not been signed off:
-
-- 0ac156a puts the lane keep on the flop cells, so each lane has its own control flops (8,043 scan flops in all).
-- 7375c5a repairs with 0.1 ns of hold margin, 30% slew margin and 20% capacitance margin.
-
-A trial run of these (R11) cut the global route overflow from 31 to 6 and the setup at global routing from -1.166 to -0.590 ns, but the rebuffer chain removal that it also ran after global routing (417beca) grew to 35 GB and was stopped by the kernel, so 5d21ef6 takes that step out again.
-
-Still open beyond these: the lane read-modify-write adder, whose ripple carry takes about 6.5 ns at slow with the placed wires and meets 0.41 ns of clock skew against it (-0.31 ns after the tree of the next run, on placement parasitics), the overflow at the head of the center channel, the two antenna nets, the trunk pieces off Metal4 and Metal5, the clock skew among the clk_core registers, and a scripted repair on the routed database. A first trial of that repair (repair, incremental global route and detailed route on the R08 database) left 721,160 router markers after one round and was set aside.
+- Finish R12: detailed routing, finishing, `make signoff` with `--record`, the pending list and the routed picture.
+- From 9b90a72 on, the global route runs without `-allow_congestion`, so any overflow stops the stage (R12 routed with it but ended at zero).
+- The clock tree that the specification describes (trunk and branch levels placed from the floorplan, leaf clusters below), with the 0.30 ns skew bar in `clock-report`.
+- The ECO stage on the routed database. The first trial (721,160 markers) started from a database of an older run than its constraints and parasitics; the next one starts from the route stage's own output with the sign-off parasitics per corner, and writes its own output for the finish stage.
+- The antenna repair after global routing, now that the route ends without overflow, so that diodes are in place before the last repair of slew and capacitance.
 
 ## Documents
 
