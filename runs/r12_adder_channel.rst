@@ -68,6 +68,23 @@ was tried first and stopped the global placer with GPL-0301 (263% in the
 readout fence), which counted the blockage against the fence. It was taken
 out (001a887), so the channel is open to the placer.
 
+Two trials of the stock tree builder on the R12 placed database, with
+``-balance_levels`` (A) and with ``-sink_clustering_max_diameter 40`` as well
+(B), left the register clock arrivals at 2.474 to 3.143 ns and 2.474 to
+3.142 ns, and B ended setup at -0.02 ns after the repair. Read by unit on the
+R12 tree at slow, the spread lies inside the units rather than between them:
+
+.. code-block:: text
+
+   array lags    4755 registers   2.474 to 3.143 ns   (behind the 40 lag clock gates)
+   array groups   823 registers   2.551 to 2.971 ns
+   u_lane0        234 registers   2.475 to 2.977 ns
+   u_readout      506 registers   2.748 to 2.953 ns
+   u_sequencer    293 registers   2.682 to 2.995 ns
+
+The builder's settings therefore do not reach the 0.30 ns skew bar; the
+branches behind the lag clock gates need their own balanced taps.
+
 Open after this stage: the register clock arrivals still spread over
 0.669 ns after the tree (stock tree builder, 1,476 trunk nets), the global
 route still runs with ``-allow_congestion`` although it ends at zero
