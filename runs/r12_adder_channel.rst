@@ -8,7 +8,9 @@ its own, the outline is fixed at the R10 die, the center channel is 120 um
 wide with a 20 um corridor under the readout fence, the SRAM capture flops
 are placed at their pins after global placement, and the trunk rule is
 assigned before global routing. This record holds the stages up to global
-routing. Detailed routing had started when it was written.
+routing and the first pass of detailed routing. The antenna rounds of the
+detailed router were running when it was written, so finishing, the ECO stage
+and sign-off of R12 are not in it.
 
 Cause
 -----
@@ -52,6 +54,9 @@ Figures
    Total          2729460        611003           22.39%             0 /  0 /  0
    repair_timing (global route)  WNS -0.327 ns, 74 endpoints -> +0.013 ns; 238 hold buffers, hold +0.100
    global route report: worst slack max -0.01, tns max -0.01
+   detailed_route (first pass): 29,996 markers at iteration 0, 177 at 3, 2 at 4, 0 at 6, in 1,965 s
+   [INFO GRT-0012] Found 218 antenna violations.
+   [INFO GRT-0015] Inserted 363 diodes.
 
 ==========================  ===============  ===============  ==============
 Figure                      R10              R11 (trial)      R12
@@ -87,6 +92,6 @@ branches behind the lag clock gates need their own balanced taps.
 
 Open after this stage: the register clock arrivals still spread over
 0.669 ns after the tree (stock tree builder, 1,476 trunk nets), the global
-route still runs with ``-allow_congestion`` although it ends at zero
-overflow, and detailed routing, the ECO stage and sign-off were not yet run
-on this database.
+route ran with ``-allow_congestion`` although it ends at zero overflow
+(dropped from 9b90a72 on), and the antenna rounds, the ECO stage and
+sign-off were not run to the end on this database.

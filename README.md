@@ -8,7 +8,7 @@ The picture is the routed block of run R10 (written by `flow/image.tcl`, `make p
 
 **Status: not signed off.** A full `make signoff` from a clean checkout of commit 31499a9 (run R10) rebuilt the block from synthesis to GDS and ran the sign-off command and every own check. The sign-off command passes lock, design, size, bench, structure, placement, crossings, grid, coverage, equivalence, RTL and gate simulation, mutants, macros, corners, parasitics, constraints, routing, power, IR, DRC and LVS. Antenna, slack, clocks and electrical are open, and so is the own trunk check. In that run its verdict was SIGNOFF FAIL, because routing, DRC, LVS and the record also failed on pending rows whose items had passed; those rows are removed at 8eb167b, and the sign-off command on the same database with that list gives SIGNOFF OPEN (26 passed; open: antenna, slack, clocks, electrical). CI (`bash .ci/run`) passed on b86d47d. Every open item is listed below and in `signoff/pending`.
 
-Run R12 (clean checkout of 001a887) rebuilds the block with the lane adder kept apart in synthesis, the outline fixed at the R10 die, a 120 um center channel with a corridor under the readout fence, the SRAM capture flops at their pins and the trunk rule in the global route. It reached global routing with setup +0.013 ns, hold +0.100 ns and no overflow (placement parasitics after the tree: setup +0.04 ns). Its detailed routing, finishing and sign-off had not ended when this was written, so the table below still gives the routed figures of R10 except where R12 is named, and the R12 figures are estimates on global-route parasitics.
+Run R12 (clean checkout of 001a887) rebuilds the block with the lane adder kept apart in synthesis, the outline fixed at the R10 die, a 120 um center channel with a corridor under the readout fence, the SRAM capture flops at their pins and the trunk rule in the global route. It reached global routing with setup +0.013 ns, hold +0.100 ns and no overflow (placement parasitics after the tree: setup +0.04 ns), and the first pass of detailed routing ended with 0 markers in 33 minutes before the antenna rounds (218 antenna violations, 363 diodes in the first). Its antenna rounds, finishing and sign-off had not ended when this was written, so the table below still gives the routed figures of R10 except where R12 is named, and the R12 figures are estimates on global-route parasitics.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
