@@ -7,10 +7,9 @@ with ``make gds``. The RTL keeps each lane's saturating adder as a module of
 its own, the outline is fixed at the R10 die, the center channel is 120 um
 wide with a 20 um corridor under the readout fence, the SRAM capture flops
 are placed at their pins after global placement, and the trunk rule is
-assigned before global routing. This record holds the stages up to global
-routing and the first pass of detailed routing. The antenna rounds of the
-detailed router were running when it was written, so finishing, the ECO stage
-and sign-off of R12 are not in it.
+assigned before global routing. The run reached GDS in 1 h 23 min (detailed
+routing 50 min). The sign-off command and the ECO stage were not run on it,
+so its figures below are the flow's own reports, not sign-off figures.
 
 Cause
 -----
@@ -57,6 +56,10 @@ Figures
    detailed_route (first pass): 29,996 markers at iteration 0, 177 at 3, 2 at 4, 0 at 6, in 1,965 s
    [INFO GRT-0012] Found 218 antenna violations.
    [INFO GRT-0015] Inserted 363 diodes.
+   detailed_route (antenna rounds): 5,585 -> 0 markers; 8 antenna violations, 8 diodes; 259 -> 0 markers
+   finish report: worst slack max 0.16, wns max 0.00, tns max 0.00; hold -0.08 ns at u_lane2.u_bank_q.macro B_CLK path
+   finish report: fanout over 8 on repair buffers (place26215/X drives 13)
+   trunk: FAIL, 223 of 1476 trunk nets break the trunk rule (most pieces 3.0 to 9 um beyond pin access, worst 124.42 um)
 
 ==========================  ===============  ===============  ==============
 Figure                      R10              R11 (trial)      R12
@@ -93,5 +96,7 @@ branches behind the lag clock gates need their own balanced taps.
 Open after this stage: the register clock arrivals still spread over
 0.669 ns after the tree (stock tree builder, 1,476 trunk nets), the global
 route ran with ``-allow_congestion`` although it ends at zero overflow
-(dropped from 9b90a72 on), and the antenna rounds, the ECO stage and
-sign-off were not run to the end on this database.
+(dropped from 9b90a72 on), the trunk check still fails on 223 nets although
+the rule is now in the global route, the flow's final report shows a hold
+miss of 0.08 ns on an SRAM input and fanout over 8 on repair buffers, and
+neither the ECO stage nor the sign-off command was run on this database.

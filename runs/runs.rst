@@ -147,11 +147,11 @@ stood before their first commit (c440b7a).
    * - R12
      - 001a887
      - 40
-     - global route (detailed routing running)
-     - +0.04 after the tree, +0.013 at global route
-     - 0.000 at global route
-     - +0.100 at global route
+     - GDS (sign-off not run)
+     - +0.013 at global route, +0.16 in the flow's final report
+     - 0.000
+     - +0.100 at global route, -0.08 in the flow's final report
      - 0
-     - not routed
+     - 0 router markers
      - 2,023,013 at global route
      - r12_adder_channel.rst

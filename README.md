@@ -4,11 +4,11 @@
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the routed block of run R10 (written by `flow/image.tcl`, `make picture-routed`): the correlator array in the north band, the bank block against the south edge with a lane in each channel, the 80 um channel between the bank columns, the readout fence (grey square) at its head, the code memory in the south-west corner and the data pins on the north edge. `doc/images/place.png` shows the placement of run R07.
+The picture is the routed block of run R12 (written by `flow/image.tcl`, `make picture-routed`): the correlator array in the north band, the bank block against the south edge with a lane in each channel, the 120 um channel between the bank columns, the readout fence (grey square) at its head, the code memory in the south-west corner and the data pins on the north edge. `doc/images/place.png` shows the placement of run R07.
 
 **Status: not signed off.** A full `make signoff` from a clean checkout of commit 31499a9 (run R10) rebuilt the block from synthesis to GDS and ran the sign-off command and every own check. The sign-off command passes lock, design, size, bench, structure, placement, crossings, grid, coverage, equivalence, RTL and gate simulation, mutants, macros, corners, parasitics, constraints, routing, power, IR, DRC and LVS. Antenna, slack, clocks and electrical are open, and so is the own trunk check. In that run its verdict was SIGNOFF FAIL, because routing, DRC, LVS and the record also failed on pending rows whose items had passed; those rows are removed at 8eb167b, and the sign-off command on the same database with that list gives SIGNOFF OPEN (26 passed; open: antenna, slack, clocks, electrical). CI (`bash .ci/run`) passed on b86d47d. Every open item is listed below and in `signoff/pending`.
 
-Run R12 (clean checkout of 001a887) rebuilds the block with the lane adder kept apart in synthesis, the outline fixed at the R10 die, a 120 um center channel with a corridor under the readout fence, the SRAM capture flops at their pins and the trunk rule in the global route. It reached global routing with setup +0.013 ns, hold +0.100 ns and no overflow (placement parasitics after the tree: setup +0.04 ns), and the first pass of detailed routing ended with 0 markers in 33 minutes before the antenna rounds (218 antenna violations, 363 diodes in the first). Its antenna rounds, finishing and sign-off had not ended when this was written, so the table below still gives the routed figures of R10 except where R12 is named, and the R12 figures are estimates on global-route parasitics.
+Run R12 (clean checkout of 001a887) rebuilds the block with the lane adder kept apart in synthesis, the outline fixed at the R10 die, a 120 um center channel with a corridor under the readout fence, the SRAM capture flops at their pins and the trunk rule in the global route. It reached global routing with setup +0.013 ns, hold +0.100 ns and no overflow (placement parasitics after the tree: setup +0.04 ns), and it reached GDS with 0 detailed-route markers (first pass 0 markers in 33 minutes, then two antenna rounds with 363 and 8 diodes). The flow's final report gives setup +0.16 ns and hold -0.08 ns on an SRAM input, and `check-trunk` fails on 223 of 1,476 trunk nets. The sign-off command was not run on R12, so the table below still gives the signed-off figures of R10 except where R12 is named, and the R12 figures are estimates on global-route parasitics.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Run R12 (clean checkout of 001a887) rebuilds the block with the lane adder kept 
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
-Known weaknesses: the clock tree is still the stock builder's, with 1,476 trunk nets and register clock arrivals spread over 0.669 ns after the tree in R12 (0.628 ns at slow routed in R10); the tree that the specification describes, and the 0.30 ns skew bar in `clock-report`, are not done. The eight lane adders stay modules in the synthesized netlist, so their cells carry hierarchical names (`u_lane0.u_adder_i/_235_`); the netlist is not flattened after mapping. A partial placement blockage that would hold the center channel to 30% of cells stops the global placer (GPL-0301, counted against the readout fence), so the channel is open to the placer. The repair after global routing strung rebuffer chains along the lane paths in R10; R12 reached global routing with none. The trunk pieces off Metal4 and Metal5, the two antenna nets and the slew after the last antenna round are measured only on R10, and R12 assigns the trunk rule before global routing for the first time. The EM limits of the technology LEF are stated for 105 C, and the slow corner is at 125 C. The bench relays `rst_core_n`, `rst_reg_n` and `test_mode` through module-level processes, because the gate simulator never evaluated again a netlist gate driven only from class tasks.
+Known weaknesses: the clock tree is still the stock builder's, with 1,476 trunk nets and register clock arrivals spread over 0.669 ns after the tree in R12 (0.628 ns at slow routed in R10); the tree that the specification describes, and the 0.30 ns skew bar in `clock-report`, are not done. The eight lane adders stay modules in the synthesized netlist, so their cells carry hierarchical names (`u_lane0.u_adder_i/_235_`); the netlist is not flattened after mapping. A partial placement blockage that would hold the center channel to 30% of cells stops the global placer (GPL-0301, counted against the readout fence), so the channel is open to the placer. The repair after global routing strung rebuffer chains along the lane paths in R10; R12 reached global routing with none. The trunk check still fails on R12 (223 of 1,476 nets, most pieces 3 to 9 um beyond the 3 um pin access, worst 124 um), although the rule is now in the global route. The flow's final report on R12 shows repair buffers driving more than 8 loads (up to 13). The two antenna nets and the slew after the last antenna round are sign-off figures of R10 only. The EM limits of the technology LEF are stated for 105 C, and the slow corner is at 125 C. The bench relays `rst_core_n`, `rst_reg_n` and `test_mode` through module-level processes, because the gate simulator never evaluated again a netlist gate driven only from class tasks.
 
 ## Tools
 
@@ -96,7 +96,7 @@ Not run yet: the hand-off views (`make views`) on the routed block and `signoff 
 
 ## Next steps
 
-- Finish R12: detailed routing, finishing, `make signoff` with `--record`, the pending list and the routed picture.
+- Sign off R12's routed database: `make signoff` with `--record`, and the pending list from its figures.
 - From 9b90a72 on, the global route runs without `-allow_congestion`, so any overflow stops the stage (R12 routed with it but ended at zero).
 - The clock tree that the specification describes (trunk and branch levels placed from the floorplan, leaf clusters below), with the 0.30 ns skew bar in `clock-report`.
 - The ECO stage on the routed database. The first trial (721,160 markers) started from a database of an older run than its constraints and parasitics; the next one starts from the route stage's own output with the sign-off parasitics per corner, and writes its own output for the finish stage.
