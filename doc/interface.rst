@@ -45,7 +45,10 @@ Port              Dir  Width  Clock            Edge   Description
 ``scan_out``      out  8      both (shift)     east   Scan chain outputs
 ================  ===  =====  ===============  =====  ==============================================
 
-Every port is sampled or launched on the rising edge of its clock.
+Every port is sampled or launched on the rising edge of its clock. The
+north pins are Metal4 and the west and east pins Metal3, and nothing is on
+the south edge. The order, layer and position of every pin on its edge are
+given in the integration notes (section Pins).
 
 
 Sample input
@@ -370,24 +373,31 @@ leaves reset is accepted and discarded, since ``RUN`` is 0.
 Timing at the ports
 ===================
 
-Input delays are given after the rising edge of the port's clock, and output
-delays before the next rising edge. Every minimum is 0 ns.
+Input delays count from the rising edge of the port's clock as it arrives at
+the block's registers, that is from their mean clock arrival, and output
+delays are required before the next such edge. The integration notes give
+that arrival at each corner. Every minimum is 0 ns.
 
-=======================================================  ============  =========  ==========  =================
-Ports                                                    Clock         Input      Output      Driver or load
-=======================================================  ============  =========  ==========  =================
-``smp_valid``, ``smp_data``, ``period_start``,           ``clk_core``  2.9 ns                 sg13g2_buf_4
-``res_ready``
-``res_valid``, ``res_data``, ``res_lag``, ``res_tx``,    ``clk_core``             3.3 ns      30 fF
-``res_slot``
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``     ``clk_reg``   18 ns                  sg13g2_buf_4
-``reg_ack``, ``reg_rdata``                               ``clk_reg``              18 ns       30 fF
-``clk_core``, ``clk_reg``                                                                     sg13g2_buf_8
-Every port in shift mode                                 both, 40 ns   18 ns      18 ns       sg13g2_buf_4,
-                                                                                              30 fF
-=======================================================  ============  =========  ==========  =================
+===============  ===================================  ============  ======  ======  ===============
+Group            Ports                                Clock         Input   Output  Driver or load
+===============  ===================================  ============  ======  ======  ===============
+Sample input     ``smp_valid``, ``smp_data``,         ``clk_core``  2.9 ns          sg13g2_buf_4
+                 ``period_start``
+Result ready     ``res_ready``                        ``clk_core``  2.9 ns          sg13g2_buf_4
+Result output    ``res_valid``, ``res_data``,         ``clk_core``          3.3 ns  30 fF
+                 ``res_lag``, ``res_tx``,
+                 ``res_slot``
+Register input   ``reg_req``, ``reg_we``,             ``clk_reg``   18 ns           sg13g2_buf_4
+                 ``reg_addr``, ``reg_wdata``
+Register output  ``reg_ack``, ``reg_rdata``           ``clk_reg``           18 ns   30 fF
+Resets           ``rst_core_n``, ``rst_reg_n``        own clock     2.9 ns          sg13g2_buf_4
+Clocks           ``clk_core``, ``clk_reg``                                          sg13g2_buf_8
+Shift mode       every port                           both, 40 ns   18 ns   18 ns   sg13g2_buf_4,
+                                                                                    30 fF
+===============  ===================================  ============  ======  ======  ===============
 
 The resets are asynchronous, and the path from each reset pin to its
 synchronizer is bounded to 7.2 ns. In function mode ``scan_en`` and
-``test_mode`` must be 0. In shift mode both are 1, and both clocks run at
-25 MHz.
+``test_mode`` must be 0. In shift mode both are 1, both clocks run at 25 MHz
+in step, and each scan port is timed against the clock of the flop at its
+end of the chain.
