@@ -1,33 +1,33 @@
 # Hand-off timing view for one corner
 
-# Usage: VIEWS_CORNER=slow|typ|fast openroad -exit -no_init flow/views.tcl
-# Environment: VIEWS_ODB (default build/flow/results/6_final.odb), VIEWS_SDC
-# (SDC without driving cells), VIEWS_DIR (default build/views), RCX_RULES,
-# VIEWS_ESTIMATE=1 (placement estimates and no SPEF, for an unrouted database).
-# Each corner runs in a session of its own, because with several corners
-# loaded write_timing_model gives every view the slow clock-to-output.
-
 set corner $::env(VIEWS_CORNER)
 set odb_file [expr {[info exists ::env(VIEWS_ODB)] ? $::env(VIEWS_ODB) : "build/flow/results/6_final.odb"}]
-set sdc_file [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "build/views/hoodoo_corr_views.sdc"}]
+set sdc_file [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "build/views/hoodoo_corr_func.sdc"}]
 set out_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 set rules $::env(RCX_RULES)
 set tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set lib_dir build/grade/lib
 
-# Pick the corner's graded Liberty
+# Pick the corner's graded Liberty and capacitance scale
+# The extraction rules are nominal, and sign-off scales the extracted
+# capacitance by 1.12 at slow and 0.88 at fast (ECO_CAP_SCALE). Each SPEF is
+# scaled the same way, so that the view and its SPEF time the block as
+# sign-off does. Typical stays at the nominal rules.
 switch -- $corner {
   slow {
     set stdcell_corner slow_1p08V_125C
     set sram_corner slow_1p08V_125C
+    set cap_scale [dict get $::env(ECO_CAP_SCALE) slow]
   }
   typ {
     set stdcell_corner typ_1p20V_25C
     set sram_corner typ_1p20V_25C
+    set cap_scale 1.0
   }
   fast {
     set stdcell_corner fast_1p32V_m40C
     set sram_corner fast_1p32V_m55C
+    set cap_scale [dict get $::env(ECO_CAP_SCALE) fast]
   }
   default {
     puts "views: FAIL unknown corner $corner"
@@ -77,7 +77,7 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
-# Extract the block and time it on its own SPEF
+# Extract the block, scale it to the corner and time it on its own SPEF
 if {[info exists ::env(VIEWS_ESTIMATE)] && $::env(VIEWS_ESTIMATE)} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
@@ -85,6 +85,10 @@ if {[info exists ::env(VIEWS_ESTIMATE)] && $::env(VIEWS_ESTIMATE)} {
 } else {
   set spef $out_dir/hoodoo_corr_$stdcell_corner.spef
   extract_parasitics -ext_model_file $rules
+  if {$cap_scale != 1.0} {
+    adjust_rc -cc_factor $cap_scale -gndc_factor $cap_scale
+  }
+  puts "views: capacitance scaled by $cap_scale"
   write_spef $spef
   read_spef $spef
   puts "views: wrote $spef"
@@ -99,6 +103,9 @@ if {[info exists ::env(VIEWS_ESTIMATE)] && $::env(VIEWS_ESTIMATE)} {
 }
 
 # Write the timing model
+# Each corner runs in a session of its own. With several corners loaded,
+# write_timing_model gave the fast view the slow clock-to-output, which hides
+# hold misses at the top.
 set lib_file $out_dir/hoodoo_corr_$stdcell_corner.lib
 write_timing_model -library_name hoodoo_corr_$stdcell_corner -cell_name hoodoo_corr $lib_file
 puts "views: wrote $lib_file"
