@@ -5,10 +5,9 @@
 # delay cells in front of its tap buffer or clock gate, until its latest
 # register arrival at slow is within CLOCK_BALANCE_TOLERANCE of the latest
 # one. Optional later passes do the same for single leaf buffers with
-# CLOCK_BALANCE_LEAF_TOLERANCE. Arrivals come from placement parasitics.
+# CLOCK_BALANCE_LEAF_TOLERANCE. Arrivals come from placement parasitics here,
+# and from global routing parasitics in the repair after global routing.
 set block [ord::get_db_block]
-set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
-set pad_cells $::env(CLOCK_BALANCE_CELLS)
 
 # Find the root of the leaf tree above a sink
 # A root is an H-tree tap buffer or a lag clock gate, or in the leaf passes
@@ -96,38 +95,51 @@ proc pad_root {root cell_name index} {
   }
 }
 
-# Pad the early trees, then the early leaf buffers
+# Pad every leaf root that ends early
 # A cell's delay depends on its load, so each pass measures the arrivals again
-# and pads what is left.
-set pads 0
-if {![info exists ::clock_pad_count]} {
-  set ::clock_pad_count 0
-}
-set passes [concat [lrepeat $::env(CLOCK_BALANCE_PASSES) 0] [lrepeat $::env(CLOCK_BALANCE_LEAF_PASSES) 1]]
-foreach leaf $passes {
-  estimate_parasitics -placement
+# and pads what is left. Returns the number of delay cells added.
+proc balance_pass {leaf stage} {
+  set block [ord::get_db_block]
   set arrivals [leaf_arrivals $leaf]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-  puts [format "cts: balance over %d %s, latest register arrival %.3f to %.3f ns" \
+  puts [format "%s: balance over %d %s, latest register arrival %.3f to %.3f ns" $stage \
     [dict size $arrivals] [expr {$leaf ? "leaf buffers" : "leaf trees"}] $earliest $latest]
+  set limit [expr {$leaf ? $::env(CLOCK_BALANCE_LEAF_TOLERANCE) : $::env(CLOCK_BALANCE_TOLERANCE)}]
   set added 0
   dict for {name arrival} $arrivals {
-    set limit [expr {$leaf ? $::env(CLOCK_BALANCE_LEAF_TOLERANCE) : $tolerance}]
     if {$latest - $arrival <= $limit} {
       continue
     }
     set deficit [expr {$latest - $arrival - $limit / 2.0}]
     set root [$block findInst $name]
-    foreach {cell_name delay} $pad_cells {
+    foreach {cell_name delay} $::env(CLOCK_BALANCE_CELLS) {
       while {$deficit >= $delay} {
         pad_root $root $cell_name [incr ::clock_pad_count]
-        incr pads
         set deficit [expr {$deficit - $delay}]
         incr added
       }
     }
   }
-  puts "cts: $added delay cells added"
+  puts "$stage: $added delay cells added"
+  return $added
 }
-puts "cts: $pads delay cells balance the clock tree"
+
+# Number new delay cells after the existing ones
+set ::clock_pad_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_core_pad([0-9]+)$} [$inst getName] -> index]} {
+    set ::clock_pad_count [expr {max($::clock_pad_count, $index)}]
+  }
+}
+
+# Pad the early trees, then the early leaf buffers
+set pads 0
+set passes [concat [lrepeat $::env(CLOCK_BALANCE_PASSES) 0] [lrepeat $::env(CLOCK_BALANCE_LEAF_PASSES) 1]]
+foreach leaf $passes {
+  estimate_parasitics -placement
+  incr pads [balance_pass $leaf cts]
+}
+if {[llength $passes]} {
+  puts "cts: $pads delay cells balance the clock tree"
+}

@@ -44,6 +44,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Split the clock nets over the fanout limit
+source flow/clock_split.tcl
+
 # Balance the leaf trees
 source flow/clock_balance.tcl
 detailed_placement

@@ -53,53 +53,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # Split the clock nets over the fanout limit
-# The tree builder left a few leaf-tree roots driving up to 16 loads (run
-# R13), and the repair leaves clock nets alone. Each such buffer gets a clone
-# on the same input and at the same place, which takes the loads east of the
-# middle, so no level is added to the tree.
-set clones 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
-    }
-  }
-  if {$driver eq "" || [llength $loads] <= 8} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [$inst getMaster]
-  if {![string match sg13g2_buf* [$master getName]]} {
-    puts "eco: [$net getName] drives [llength $loads] loads from [$master getName], not split"
-    continue
-  }
-  set clone [odb::dbInst_create $block $master [$inst getName]_split]
-  $clone setLocation {*}[$inst getLocation]
-  $clone setPlacementStatus PLACED
-  [$clone findITerm A] connect [[$inst findITerm A] getNet]
-  set clone_net [odb::dbNet_create $block [$net getName]_split]
-  $clone_net setSigType CLOCK
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $clone_net setNonDefaultRule [$net getNonDefaultRule]
-  }
-  [$clone findITerm X] connect $clone_net
-  set sorted [lsort -integer -index 1 $loads]
-  foreach entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {
-    set load [lindex $entry 0]
-    $load disconnect
-    $load connect $clone_net
-  }
-  puts "eco: [$net getName] split, [llength $loads] loads on two buffers"
-  incr clones
-}
-puts "eco: $clones clock nets split"
+source flow/clock_split.tcl
 
 # Balance the leaf trees again on the extracted wires
 # Routed, the tree of run R13 spread over 0.39 ns at slow against 0.19 ns on
@@ -107,39 +61,11 @@ puts "eco: $clones clock nets split"
 # registers round the banks. The delay cells go in front of the early tap
 # buffers and clock gates as after the tree. Their own short nets carry no
 # parasitics until the extraction after routing.
-set ::clock_pad_count 0
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_core_pad([0-9]+)$} [$inst getName] -> index]} {
-    set ::clock_pad_count [expr {max($::clock_pad_count, $index)}]
-  }
-}
 set ::env(CLOCK_BALANCE_PASSES) 0
 set ::env(CLOCK_BALANCE_LEAF_PASSES) 0
 source flow/clock_balance.tcl
-set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
-set pad_cells $::env(CLOCK_BALANCE_CELLS)
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set arrivals [leaf_arrivals 0]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-  puts [format "eco: balance over %d leaf trees, latest register arrival %.3f to %.3f ns" \
-    [dict size $arrivals] $earliest $latest]
-  set added 0
-  dict for {name arrival} $arrivals {
-    if {$latest - $arrival <= $tolerance} {
-      continue
-    }
-    set deficit [expr {$latest - $arrival - $tolerance / 2.0}]
-    set root [$block findInst $name]
-    foreach {cell_name delay} $pad_cells {
-      while {$deficit >= $delay} {
-        pad_root $root $cell_name [incr ::clock_pad_count]
-        set deficit [expr {$deficit - $delay}]
-        incr added
-      }
-    }
-  }
-  puts "eco: $added delay cells added"
+  balance_pass 0 eco
 }
 source flow/trunk_rule.tcl
 repair_design_helper

@@ -1,0 +1,83 @@
+# Repair after global routing
+
+# Balance the leaf trees on global routing parasitics
+# Routed, the tree of run R13 spread over 0.39 ns at slow against 0.19 ns on
+# placement parasitics, because the taps south of the array feed their
+# registers round the banks. Its global route shows the same detours: the
+# latest register arrivals of the leaf trees spread over 0.25 ns there,
+# against the 0.10 ns that the balance after the tree had left.
+set ::env(CLOCK_BALANCE_PASSES) 0
+set ::env(CLOCK_BALANCE_LEAF_PASSES) 0
+source flow/clock_balance.tcl
+for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_GRT_PASSES)} {incr pass} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set added [balance_pass 0 grt]
+
+  # Estimate the edited nets once on placement parasitics
+  # Nets made by script during an incremental route otherwise leave the
+  # estimator inconsistent, and the next repair stops with EST-0104.
+  estimate_parasitics -placement
+  source flow/trunk_rule.tcl
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
+  if {$added == 0} {
+    break
+  }
+}
+
+# Report the balance that global routing reads
+estimate_parasitics -global_routing
+set arrivals [dict values [leaf_arrivals 0]]
+puts [format "grt: %d leaf trees, latest register arrival %.3f to %.3f ns after the balance" \
+  [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# Repair slew, capacitance, setup and hold with the balanced tree
+# Setup is repaired with a margin here, since sign-off read setup 0.12 ns
+# worse than this stage did in run R13. The resizer routes its own new nets
+# on these parasitics, so only the legalization is wrapped in an incremental
+# route, as in the stock step.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_2.rpt
+
+estimate_parasitics -global_routing
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_2.rpt
+
+# Repair antennas with a ratio margin
+# The detailed router's wires are longer than the global route's, and run R13
+# found 100 antenna violations after detailed routing where the global route
+# had none. Repairing down to a lower ratio here leaves fewer for the rounds
+# after detailed routing.
+repair_antennas -iterations 3 -ratio_margin $::env(GRT_ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
+
+# Repair slew and capacitance on the diodes' nets
+# Diodes load nets that the repair before them had passed (6 pins over the
+# slew limit on such a net in run R13). After the delay cells of the balance,
+# this repair has stopped with EST-0104, so a failure is reported and the
+# stage goes on without it.
+estimate_parasitics -global_routing
+if {[catch {repair_design_helper} message]} {
+  puts "grt: the repair after the antenna repair stopped: $message"
+} else {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_3.rpt
+  check_antennas
+}
+
+# Report the result
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+write_guides $::env(RESULTS_DIR)/route.guide
