@@ -478,7 +478,16 @@ The leaf trees still end at different depths. After the tree is built, the
 flow measures the latest register arrival of every leaf tree at slow on
 placement parasitics, and puts delay cells (sg13g2_dlygate4sd3_1,
 sg13g2_dlygate4sd1_1, sg13g2_buf_2) in front of each tap buffer or clock gate
-that ends more than 0.10 ns early, in two passes. The skew among the ``clk_core`` registers must
+that ends more than 0.10 ns early, in two passes. A clock buffer over the
+fanout limit of 8 is split into two at the same place.
+
+Placement parasitics miss the detours of the southern taps, whose wires go
+round the bank macros. On the global route of run R13 the latest arrivals of
+the leaf trees spread over 0.25 ns again, and the routed skew was 0.39 ns at
+slow. The balance is therefore repeated once on global routing parasitics,
+with the same cells and the same 0.10 ns tolerance, before the last repair
+of the global route. Delay cells join no group or fence, so they are placed
+at the nearest free sites beside their tap buffer or clock gate. The skew among the ``clk_core`` registers must
 stay within 0.30 ns at slow on the routed block, as the clock report measures
 it at every corner.
 
