@@ -217,9 +217,10 @@ The register port uses a four-phase request and acknowledge handshake on
 
 The time from request to acknowledge is not fixed. It covers both crossings
 and, for an access to ``CODE_DATA`` while the correlation runs, a wait of up
-to 16 ``clk_core`` cycles for a free cycle of the code memory. Because a
-request waits for the previous acknowledge to fall, the block performs one
-access at a time, in the order of the requests.
+to 16 ``clk_core`` cycles for a free cycle of the code memory. The first
+acknowledge after a core reset has a minimum delay, given under Resets.
+Because a request waits for the previous acknowledge to fall, the block
+performs one access at a time, in the order of the requests.
 
 Register map
 ------------
@@ -362,6 +363,35 @@ A register access in progress behaves as follows:
   completes in the core with its own address and data, and it is not
   acknowledged. After the reset, the bridge raises a new request only after
   it has seen the core's acknowledge low.
+
+In function mode, ``reg_ack`` rises no earlier than the eighth rising
+``clk_reg`` edge after ``rst_core_n`` rises. This holds for an access that
+waited across the core reset and for one that you raise after it, so at least
+seven ``clk_reg`` periods (280 ns) pass between the release and the first
+acknowledge. Counted in rising ``clk_reg`` edges after the release, the
+bridge takes these steps:
+
+====  ========================================================================
+Edge  Step
+====  ========================================================================
+2     The bridge's copy of the core reset is released
+4     The acknowledge synchronizer shows the core's acknowledge low
+5     The bridge raises its request to the core
+6     The core's acknowledge enters the acknowledge synchronizer, if the core
+      raised it within one ``clk_reg`` period of the request
+8     ``reg_ack`` rises
+====  ========================================================================
+
+The request reaches the core more than 160 ns after the release, long after
+the core has left reset. The core performs the access at the fourth rising
+``clk_core`` edge after the request at the earliest. For a register outside
+the two memory windows it raises its acknowledge one edge later, within one
+``clk_reg`` period of the request, so an access to such a register that is
+already waiting is acknowledged at exactly the eighth edge. A longer access
+in the core moves the acknowledge to a later edge. While ``test_mode``
+is 1, the bridge takes the core reset straight from its pin, every step comes
+two edges sooner, and ``reg_ack`` rises at the sixth edge at the earliest
+(200 ns).
 
 A request that you raise in the first ``clk_reg`` cycle after ``rst_reg_n``
 rises is performed once. Keep ``reg_req`` low while ``rst_reg_n`` is low,

@@ -136,7 +136,11 @@ module hoodoo_corr_tb;
   realtime access_time = 0;
   realtime ack_time = 0;
   int handshake_edges = 0;
-  int core_release_edges = 100;
+  realtime core_release_time = 0;
+  real core_release_wait_ns = 0.0;
+  bit core_release_open = 1'b0;
+  int core_releases_timed = 0;
+  real least_release_margin_ns = 0.0;
 
   // Keep every task in a class
   // Module tasks are inlined into their callers by Verilator, which made one coroutine of many megabytes,
@@ -357,6 +361,9 @@ module hoodoo_corr_tb;
 
     task automatic finish_bench();
       error_count += model.errors;
+      if (core_releases_timed > 0)
+        progress($sformatf("first reg_ack after %0d core reset releases: %0.3f ns or more beyond the bridge's minimum",
+                           core_releases_timed, least_release_margin_ns));
       progress($sformatf("%0d result words checked, %0d received, %0d lost to core resets", words_checked,
                          words_received, words_lost));
       progress($sformatf("%0d blocks finished, %0d dropped, %0d abandoned; %0d errors", model.finished_blocks,
@@ -1812,12 +1819,31 @@ module hoodoo_corr_tb;
   // Watch reg_ack across the resets
   always @(posedge clk_reg) begin
     if (!rst_reg_n && reg_ack) bench.fail("reg_ack high while rst_reg_n is asserted");
-    if (!rst_core_n) core_release_edges = 0;
-    else if (core_release_edges < 100) core_release_edges++;
+  end
+
+  // Time the first acknowledge after each core reset
+  // The bridge raises its request at the fifth clk_reg edge after the release at the earliest, and reg_ack
+  // follows three edges later, so at least seven clk_reg periods pass. In test mode the reset copy is
+  // bypassed, which takes two edges off.
+  always @(posedge rst_core_pin_n) begin
+    core_release_time = $realtime;
+    core_release_wait_ns = (test_mode_pin ? 5.0 : 7.0) * REG_PERIOD_NS;
+    core_release_open = 1'b1;
   end
 
   always @(posedge reg_ack) begin
-    if (rst_reg_n && (!rst_core_n || core_release_edges < 2)) bench.fail("reg_ack rose while the core was in reset");
+    real waited_ns;
+    if (rst_reg_n && !rst_core_n) bench.fail("reg_ack rose while the core was in reset");
+    if (core_release_open && rst_core_n) begin
+      waited_ns = $realtime - core_release_time;
+      if (waited_ns < core_release_wait_ns - 0.001)
+        bench.fail($sformatf("reg_ack rose %0.3f ns after the core reset release, before the bridge's %0.0f ns",
+                             waited_ns, core_release_wait_ns));
+      if (core_releases_timed == 0 || waited_ns - core_release_wait_ns < least_release_margin_ns)
+        least_release_margin_ns = waited_ns - core_release_wait_ns;
+      core_releases_timed++;
+      core_release_open = 1'b0;
+    end
   end
 
   initial begin : main
