@@ -149,6 +149,13 @@ export OR_SEED = 7
 
 # Routed block ECO
 export ECO_TCL = flow/eco.tcl
+# The same repair can run in the route stage's own session, where the router
+# keeps its wiring (make route ROUTE_REPAIR=1). Off by default: in run R15 its
+# new buffers, sized without wire load, routed to 30 pins over the slew limit
+# and took setup at slow from -0.167 to -0.634 ns at sign-off.
+ifeq ($(ROUTE_REPAIR),1)
+export POST_DETAIL_ROUTE_TCL = flow/route_eco.tcl
+endif
 # Capacitance of the extracted wires at each corner, against the nominal rules,
 # as sign-off takes it
 export ECO_CAP_SCALE = slow 1.12 fast 0.88

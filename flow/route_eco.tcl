@@ -1,0 +1,118 @@
+# Repair on the routed wires
+
+# The repair runs in the route stage's own session, after its antenna rounds
+# (make route ROUTE_REPAIR=1). Read back from a saved database, the router
+# saw diagonal segments in untouched wiring (DRT-1010) and left hundreds of
+# thousands of markers, so the separate ECO stage had to route every net again
+# (runs R12 and R13F). Here it routes only the changed nets.
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Extract the routed wires and read them at each corner
+# Sign-off scales the capacitance of the nominal rules for each corner.
+define_process_corner -ext_model_index 0 X
+proc read_routed_parasitics {when} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach corner $::env(CORNERS) {
+    set factor [dict get $::env(ECO_CAP_SCALE) $corner]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $::env(OBJECTS_DIR)/5_2_route_${when}_$corner.spef
+    read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route_${when}_$corner.spef
+  }
+}
+
+# Report slack, electrical checks and antennas
+proc report_routed_figures {when} {
+  foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -scene $corner -max]
+    set tns [sta::total_negative_slack -scene $corner -max]
+    set hold [sta::worst_slack -scene $corner -min]
+    puts [format "eco: %s %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $when $corner $setup $tns $hold]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+  puts "eco: $when slew [sta::max_slew_violation_count], capacitance\
+    [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count] violations"
+  puts "eco: $when [check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_antennas_$when.log] antenna violations"
+}
+
+read_routed_parasitics before
+report_routed_figures before
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+
+# Record each cell's master and place
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Balance the leaf trees on the extracted wires
+global_route -start_incremental
+source flow/clock_split.tcl
+set ::env(CLOCK_BALANCE_PASSES) 0
+set ::env(CLOCK_BALANCE_LEAF_PASSES) 0
+source flow/clock_balance.tcl
+balance_pass 0 eco
+source flow/trunk_rule.tcl
+
+# Repair slew, capacitance, setup and hold
+# The route stage drops the repair margins of the earlier stages, so they are
+# set again here. New nets carry no parasitics until the extraction after the
+# route (EST-0027).
+set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(HOLD_SLACK_MARGIN) 0.05
+set ::env(TNS_END_PERCENT) 100
+repair_design_helper
+repair_timing_helper
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Unroute the nets of every new, resized or moved cell
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets unrouted"
+
+# Route the changed nets and repair their antennas
+detailed_route {*}$::all_args
+set rounds 0
+while {[check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$::all_args
+  incr rounds
+}
+
+read_routed_parasitics after
+report_routed_figures after
