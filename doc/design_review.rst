@@ -217,11 +217,11 @@ CR-1 to CR-11, and the ones marked open are not yet fixed.
      - Serious
      - The clock report gives the skew at every corner. On the R12 placement
        it read 0.264, 0.190 and 0.179 ns at slow, typical and fast after
-       padding; routed, run R13 read 0.390, 0.252 and 0.179 ns. The ECO stage
-       pads the leaf trees again on the extracted wires, and run R13F read
-       0.269, 0.209 and 0.171 ns. Open: padding on global-route parasitics,
-       before detailed routing.
-     - Clock report of the tree trial on the R12 placement, and of run R13
+       padding; routed, run R13 read 0.390, 0.252 and 0.179 ns. The leaf
+       trees are now padded once more on global-route parasitics, before
+       detailed routing, and run R14 read 0.277, 0.176 and 0.131 ns routed.
+     - Clock report of the tree trial on the R12 placement, and of runs R13
+       and R14
    * - CR-3
      - Delay cells need not scale from slow to fast like the buffers of the
        tree, and every unshared clock cell costs derated slack.

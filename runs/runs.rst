@@ -177,3 +177,25 @@ stood before their first commit (c440b7a).
      - 0 router markers, 9,767 routing rule violations at sign-off
      - see record
      - r13_htree.rst
+   * - R14
+     - fc05625
+     - 40
+     - GDS and sign-off (slack open; antenna, electrical and the clock report pass)
+     - +0.01 at global route, -0.167 at sign-off
+     - -0.444 at sign-off
+     - +0.10 at global route, -0.015 at sign-off (fast, one SRAM address)
+     - 0
+     - 0 router markers, DRC clean
+     - cells 1,193,536, macros 819,622 at sign-off
+     - r14_grt_balance.rst
+   * - R15
+     - fc05625 with the route-stage repair
+     - 40
+     - R14 global route, route with the repair in its session, sign-off timing, antenna and routing (routing failed; slack and electrical open)
+     - -1.056 in its own extraction, -0.634 at sign-off
+     - -19.534 in its own extraction
+     - met at sign-off
+     - 0
+     - 0 router markers, 7 spacing violations at sign-off
+     - see record
+     - r15_route_repair.rst
