@@ -199,3 +199,14 @@ stood before their first commit (c440b7a).
      - 0 router markers, 7 spacing violations at sign-off
      - see record
      - r15_route_repair.rst
+   * - R16
+     - fd9e425
+     - 40
+     - GDS and sign-off (antenna failed; slack open)
+     - -0.05 at global route, -0.086 at sign-off
+     - -0.160 at sign-off
+     - +0.15 at global route, met at sign-off
+     - 0
+     - 0 router markers
+     - see record
+     - r16_wider_margins.rst

@@ -193,3 +193,59 @@ Nothing failed. These limits of the views remain:
 * The pin order along each edge, the GDS pin labels against the abstract,
   and the netlist against the GDS were not checked here. The GDS carries no
   metal fill.
+
+Views of run R14
+----------------
+
+``make views``, ``make views-check`` and ``make views-check-fault`` ran
+again at bdabd94 on the routed block of run R14, which is the closing
+database. Every view read back (69,089 netlist instances of 54 masters,
+9 macros, 223 ports; the GDS and the LEF are exactly the die). The port
+timing stays within every budget. Referred to the mean register clock
+arrival without derates, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Budget
+     - Slow
+     - Typical
+     - Fast
+   * - Sample inputs and ``res_ready``
+     - setup
+     - at most 4.153
+     - 3.399
+     - 2.016
+     - 1.261
+   * - Sample inputs and ``res_ready``
+     - hold
+     - at most -0.050
+     - -0.874
+     - -0.559
+     - -0.362
+   * - Result outputs
+     - clock-to-out, longest
+     - at most 3.753
+     - 1.569
+     - 0.919
+     - 0.559
+   * - Result outputs
+     - clock-to-out, shortest
+     - at least 0.050
+     - 0.771
+     - 0.462
+     - 0.295
+   * - Register inputs
+     - setup
+     - at most 21.780
+     - 2.773
+     - 1.666
+     - 1.065
+   * - Register outputs
+     - clock-to-out, longest
+     - at most 21.780
+     - 1.088
+     - 0.654
+     - 0.405

@@ -1,56 +1,72 @@
 # Hoodoo-CORR
 
-`hoodoo_corr` is the range correlator of one receive channel of a code-modulated MIMO radar chip, on IHP SG13G2 at automotive grade. It correlates the receiver's complex samples (8-bit I and Q, one every two cycles of the 137.5 MHz core clock, 68.75 Msps) against the binary codes of four transmitters at every range lag, and adds the results over the code period and up to 16 repetitions in SRAM. The block is flat, one level, with nine SRAM macros: a 256x32 code memory and eight 256x32 two-port banks, a pair for each transmitter's accumulator lane. `LAGS` (range bins per transmitter) is 40.
+`hoodoo_corr` is the range correlator of one receive channel of a code-modulated MIMO radar chip, on IHP SG13G2 at automotive grade. It correlates the receiver's complex samples (8-bit I and Q, one every two cycles of the 137.5 MHz core clock, 68.75 Msps) against the binary codes of four transmitters at every range lag, and adds the results over the code period and up to 16 repetitions in SRAM. The block is flat, one level, with nine SRAM macros: a 256x32 code memory and eight 256x32 two-port banks, a pair for each transmitter's accumulator lane. `LAGS` (range bins per transmitter) is 40. The chip carries four instances beside its stream switch.
 
-![Routed block](doc/images/routed.png)
+<img src="doc/images/routed.png" alt="Routed block" width="480">
 
-The picture is the routed block of run R13 (written by `flow/image.tcl`, `make picture-routed`): the correlator array in the north band, the bank block against the south edge with a lane in each channel, the 120 um channel between the bank columns, the readout fence (grey square) at its head, the code memory in the south-west corner and the data pins on the north edge. `doc/images/place.png` shows the placement of run R07.
+The picture is the routed block of run R14 (`flow/image.tcl`): the correlator array in the north band, the bank block against the south edge with a lane in each channel, the 120 um channel between the bank columns, the readout fence (grey square) at its head, the code memory in the south-west corner and the data pins on the north edge.
 
-**Status: not signed off.** Run R13 (a clean `make signoff` of 8bfc1e7) rebuilt the block to GDS with the scripted H-tree, the antenna repair after global routing and the estimates at the sign-off cut resistance, and ran the sign-off command and every own check. The current flow reproduces it: in a copy of its build folder every stage of `make gds` at the head commit is up to date. The sign-off command passes 25 checks, among them routing, DRC, LVS, IR, power, clocks, constraints and the gate simulations; antenna, slack and electrical are open, and its verdict was SIGNOFF FAIL only because its pending list still held a clocks row with nothing under it. The own clock report fails the 0.30 ns skew bar at slow (0.390 ns), and the trunk check fails. Run again on the same database with the pending list of aad9e12 (`make signoff` in a copy of R13's build folder, every stage up to date), the sign-off command gives SIGNOFF OPEN: 26 passed, open antenna, slack and electrical.
+## Status
 
-The ECO stage (`make signoff USE_ECO=1`) is off by default. Run R13F (7e6dfa3) took R13's route through it: the clock fanout and the 0.30 ns skew bar were met at every corner and setup stayed at -0.123 ns, but its full detailed route, which its router reported clean, failed sign-off's routing check (9,767 violations) and DRC (49,666 Metal2, 8,072 Metal3 and 2,449 Metal4 minimum-area violations, 12 more on Metal2), SIGNOFF FAIL. Every open item is listed below and in `signoff/pending`. CI (`bash .ci/run`) passed on 7371d99 (local run with an empty HOME, 19 minutes).
+**Not signed off.** Release 1.0 is commit beb7cb8 with run R14. R14 was built at eight threads by the flow of fc05625, which beb7cb8 reproduces (every stage of `make gds` up to date in a checkout of it on R14's build folder). With the sign-off files of bdabd94 the sign-off command gives SIGNOFF OPEN on it (`make signoff`, `SIGNOFF_ARGS=--record`): 28 checks pass, and slack is open (setup at slow by -0.167 ns on the lane 0 add and hold at fast by -0.015 ns on one SRAM address). The release run (`signoff run signoff/hoodoo_corr.toml --release` in a clean checkout of beb7cb8 on R14's build folder, whose every stage was up to date) gives SIGNOFF FAIL: 29 passed, slack failed, since an open item fails there, and the record check passes against `runs/signoff.csv`. The release run did not rebuild the block from an empty build folder, and the ECO stage is not part of it (see Open items). Of the own checks, the trunk check fails; the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. Every open item, with its best figure and cause, is listed under Open items and in `signoff/pending`. CI (`bash .ci/run`) passed on de72938 (local run with an empty HOME, 18 minutes).
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 68.75 Msps | 68.754 Msps (`FIGURE msps`, workload run) | R13 |
-| Core clock, setup at slow | 7.2727 ns, 0.22 ns uncertainty, 1.113 late cell derate | -0.124 ns in func, 5 endpoints (lane 0 store sums), TNS -0.241 ns; shift, typical and fast met | R13 |
-| Core clock, setup at slow after the ECO | as above | -0.123 ns in func, 3 endpoints from `res_ready` | R13F |
-| Hold at slow, typical and fast | 0.05 ns uncertainty | met in both modes at every corner, worst +0.018 ns | R13 |
-| Hold after the ECO | as above | met in both modes at every corner | R13F |
-| Cells | about 30,000 planned | 37,478 logic cells at LAGS = 40 without buffers and ties (planned size corrected, see R01); 96,754 cells in the synthesized netlist with buffers and ties | R13 |
-| Outline | about 1.6:1, long edge north; die area goal at most 3,743,700 um2 | 2439.36 x 1534.68 um die (3,743,637 um2), 1.589:1, fixed in the flow; sign-off goals PASS | R13 |
-| Starting utilization | 48% with scan flops | 48.34% of 3.658 mm2 core | R12 |
-| Pins | data north in the shared order, register port west | floorplan check PASS | R13 |
-| Scan | 8 chains, full scan, clock gates | 8 chains of 1005 or 1006 flops, clk_reg flops first behind one lockup latch; scan shift simulation PASS on the routed netlist | R13 |
-| Clock skew (`clock-report`) | 0.30 ns among the clk_core registers at every corner | FAIL: 0.390 / 0.252 / 0.179 ns at slow / typical / fast, routed and extracted; 0.269 / 0.209 / 0.171 ns after the ECO's rebalance (R13F) | R13 |
-| Clock insertion | recorded | clk_core registers 2.330 to 2.721 ns (mean 2.519) at slow, 1.077 to 1.256 ns at fast | R13 |
-| Clock transition | 0.4 ns at every corner | 0.319 / 0.211 / 0.140 ns worst at slow / typical / fast | R13 |
-| Clock pin slew (sign-off) | 150 ps at typical | PASS | R13 |
-| Trunk rule on Metal4/Metal5 | 0.40 um width, 0.42 um spacing, no exception | `check-trunk` FAIL: 410 of 1,803 trunk nets have Metal2 or Metal3 pieces beyond the 3 um pin access (R13F: 486 of 1,940) | R13 |
-| Global routing | no overflow | 0 overflows, `-allow_congestion` dropped, trunk rule on 1,803 nets | R13 |
-| Detailed routing | no marker | 0 router markers, sign-off routing PASS; the ECO's route reports 0 markers, but sign-off routing FAILS with 9,767 violations (R13F) | R13 |
-| Antennas | none over the ratio | 1 net (dump_data[60], 232.11 against 200); R13F: 1 net (net28635 on Metal2, 259.11) | R13, R13F |
-| Slew and capacitance | 1 ns, Liberty capacitance, fanout 8 | 6 pins at 1.063 ns, one clock tree root with fanout 16; R13F: fanout met, 13 pins over 1 ns at slow (worst 1.555 ns), 2 SRAM B_ADDR pins at typical (0.517 ns against 0.476) | R13, R13F |
-| Utilization after routing | recorded | cells 1,191,540 um2, macros 819,622 um2 | R13 |
-| Power | about 100 mW at typical | 118.2 mW (sign-off power, typical) | R13 |
-| Static IR drop | 3% per rail | 1.01% worst (12.1 mV), fed at the chip strap crossings | R13 |
-| Electromigration | DC limits of the technology LEF | `check-em` PASS, worst ratio 0.386 | R13 |
-| DRC, LVS | clean | 0 DRC markers (density not checked by the deck run), LVS clean; R13F DRC FAIL (minimum area) | R13 |
-| Coverage | 90% of lines and branches | 99.74% of lines, 99.72% of branches | R13 |
-| Mutants | sign-off bars | 26 of 30 and 15 of 20 in control logic caught | R13 |
+| Throughput | 68.75 Msps | 68.754 Msps (`FIGURE msps`, workload run) | R14, fc05625 |
+| Setup at slow, func | 7.2727 ns period, 0.22 ns uncertainty, 1.113 late cell derate | -0.167 ns on 7 endpoints, TNS -0.444 ns (the lane 0 add to its store sums, one lag sum, one register read word) | R14, fc05625 |
+| Setup, shift mode and typical and fast | as above | met | R14, fc05625 |
+| Hold at slow, typical and fast | 0.05 ns uncertainty | met at slow and typical; -0.015 ns at fast on one SRAM address input (`u_readout.rd_addr[4]` to `u_lane1.u_bank_i` A_ADDR[4]) in both modes | R14, fc05625 |
+| Cells | about 30,000 planned | 45,532 logic cells, 96,754 in the synthesized netlist with buffers and ties (planned size corrected, see R01) | R14, fc05625 |
+| Outline | about 1.6:1, long edge north; die at most 3,743,700 um2 | 2439.36 x 1534.68 um (3,743,637 um2), fixed in the flow; sign-off goals PASS | R14, fc05625 |
+| Pins | data north in the shared order, register port west | floorplan check PASS; pin table in the integration notes | R14, fc05625 |
+| Scan | 8 chains, full scan, clock gates | 8 chains, clk_reg flops first behind one lockup latch; scan shift simulation PASS on the routed netlist | R14, fc05625 |
+| Clock skew (`clock-report`) | 0.30 ns among the clk_core registers at every corner | PASS: 0.277 / 0.176 / 0.131 ns at slow / typical / fast | R14, fc05625 |
+| Clock insertion | recorded | clk_core registers 2.447 to 2.724 ns (mean 2.605) at slow, 1.607 to 1.783 ns at typical, 1.126 to 1.257 ns at fast; clk_reg 0.714 to 0.741 ns at slow | R14, fc05625 |
+| Clock transition | 0.4 ns at every corner; 150 ps at the clock pins at typical | 0.320 / 0.212 / 0.141 ns worst at slow / typical / fast; sign-off clocks PASS | R14, fc05625 |
+| Trunk rule on Metal4/Metal5 | 0.40 um width, 0.42 um spacing, no exception | `check-trunk` FAIL: 428 of 1,858 trunk nets have Metal2 or Metal3 pieces beyond the 3 um pin access | R14, fc05625 |
+| Global routing | no overflow | 0 overflows, without `-allow_congestion` | R14, fc05625 |
+| Routing, DRC, LVS | clean | 0 router markers, sign-off routing PASS, DRC 0 (density not checked by the deck), LVS clean | R14, fc05625 |
+| Antennas | none over the ratio | none (sign-off antenna PASS) | R14, fc05625 |
+| Slew, capacitance, fanout | 1 ns, Liberty capacitance, fanout 8 | met (sign-off electrical PASS) | R14, fc05625 |
+| Power | about 100 mW at typical | 118.4 mW (sign-off power, typical, sustained workload) | R14, fc05625 |
+| Static IR drop | 3% per rail, fed at the chip strap crossings | 0.45% worst (5.42 mV) | R14, fc05625 |
+| Electromigration | DC limits of the technology LEF | `check-em` PASS, worst ratio 0.387 | R14, fc05625 |
+| Coverage | 90% of lines and branches | 99.74% of lines, 99.71% of branches | R14, fc05625 |
+| Mutants | sign-off bars (26 of 30, 14 of 20) | 27 of 30 and 15 of 20 in control logic caught | R14, fc05625 |
+| Hand-off views | built and read back | `make views` and `make views-check` PASS on the R14 database (69,089 instances, 223 ports, die-sized GDS and LEF); `make views-check-fault` fails as it must on a cut Liberty and a missing pin; port timing in runs/views_r13.rst (section Views of run R14) | R14, bdabd94 |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
+## Open items
+
+- Slack: setup at slow in func misses by 0.167 ns on the lane 0 add. Inside the adder a sg13g2_nand3_1 drives 65 fF at 0.895 ns of slew, and the capture registers hang on another tap than the launching one, with their clock 0.43 ns earlier. The repair at global routing saw the path at +0.01 ns, so its estimate is 0.18 ns optimistic there. Hold at fast misses by 0.015 ns on one SRAM address. Run R16 widened the repair margins (0.25 ns setup, 0.15 ns hold) and reached -0.086 ns setup with hold met, but left one antenna net (dump_data[79], 258.84 against 200) after the detailed route's three rounds, so the flow keeps R14's margins.
+- Trunk check: 428 of 1,858 trunk nets fail, mostly the short nets between balancing delay cells, which legalization puts 5 to 40 um from the cell they feed in the dense array rows, and which the router joins on Metal2 and Metal3. Placing each chain of delay cells in abutting sites beside its tap, or balancing with fewer and larger cells, is the next step.
+- ECO on the routed block: two scripted repairs exist, both off by default. The separate stage (`make gds USE_ECO=1`, `flow/eco.tcl`) routes every net again, because the router cannot read its own wiring back from a saved database (DRT-1010 on untouched nets); that route failed sign-off routing and DRC in run R13F. The repair in the route stage's session (`make route ROUTE_REPAIR=1`, `flow/route_eco.tcl`) routes only the changed nets and is read back without DRT-1010, but its new buffers, sized without wire load, broke the slew limit and took setup at slow to -0.634 ns in run R15.
+- The south half of the H-tree is still the regular grid. The balance on global-route parasitics meets the skew bar, but with more delay cells and trunk nets than a tree built from the bank layout would need (review CR-1).
+
 Known weaknesses:
 
-- The ECO stage is off by default. It routes every net again, because the router cannot read its own wiring back from the database (DRT-1010 on untouched nets, 747,840 markers with only the changed nets unrouted, on R12). On R13F that route reported 0 markers, but sign-off's routing check found 8,368 minimum-area violations on Metal2, 1,127 on Metal3, 256 on Metal4, 14 Metal2 spacing and 2 notch violations, and DRC 49,666 Metal2 minimum-area violations; the cause is not found. The ECO's own extraction after its route read setup 0.39 ns worse than sign-off did (-0.513 against -0.123 ns), so its after-figures are not trusted either. An incremental route in the session of the route stage is the next attempt.
-- The H-tree is a regular grid over the whole core. Its branches over the bank block go round the macros, so the southern taps end late once routed (R13: 0.390 ns of skew at slow against 0.190 ns on placement parasitics), which only the ECO balances with delay cells, so the default build fails the skew bar. A south half built from the bank layout, with one tap per lane channel, is open (review CR-1).
-- The delay cells and the tree builder's inner levels raise the trunk nets to 1,803 (R12: 1,476), against the aim of far fewer, and the trunk check fails on a quarter of them, 146 of those between a delay cell and its tap buffer.
 - The trunk check measures the width and the layers, not the 0.42 um spacing of the rule.
-- The eight lane adders stay modules in the synthesized netlist, so their cells carry hierarchical names (`u_lane0.u_adder_i/_235_`); the netlist is not flattened after mapping.
-- The flow's corners are slow and fast, so the ECO neither reports nor repairs typical. The finish stage's own report reads one nominal SPEF for both corners.
-- The EM limits of the technology LEF are stated for 105 C, and the slow corner is at 125 C.
+- The eight lane adders stay modules in the synthesized netlist, so their cells carry hierarchical names (`u_lane0.u_adder_i/_235_`).
+- The flow's corners are slow and fast; typical is judged by sign-off only.
+- The EM limits of the technology LEF are stated for 105 C, and the slow corner is at 125 C (integration notes, Electromigration).
+- The Liberty views carry no derates or uncertainty, and each clock-to-output arc has one table from the latest path, so output hold at the top is optimistic (runs/views_r13.rst).
 - The bench relays `rst_core_n`, `rst_reg_n` and `test_mode` through module-level processes, because the gate simulator never evaluated again a netlist gate driven only from class tasks.
+
+## Hand-off
+
+| View | Make target | Written to |
+|---|---|---|
+| GDS | `make gds`, then `make views` | build/views/hoodoo_corr.gds |
+| Abstract LEF, blocked over the die on Metal1 to TopMetal1 | `make views` | build/views/hoodoo_corr.lef |
+| Liberty at slow, typical and fast, each written in a session of its own | `make views` | build/views/hoodoo_corr_CORNER.lib |
+| Final netlist, with the antenna diodes | `make views` | build/views/hoodoo_corr.v |
+| SPEF per corner, capacitance scaled as sign-off scales it | `make views` | build/views/hoodoo_corr_CORNER.spef |
+| SDC of the func and shift modes, without driving cells | `make views` | build/views/hoodoo_corr_MODE.sdc |
+| Read-back of every view | `make views-check`, `make views-check-fault` | build/views_check |
+| Graded Liberty and grade SDC block | `make grade` | build/grade |
+| North-edge pin order, supplies, clocks, resets, EM | | `doc/integration.rst` |
+| Run records and sign-off figures | | `runs/`, `runs/signoff.csv` |
 
 ## Tools
 
@@ -62,7 +78,7 @@ Known weaknesses:
 bash .ci/run
 ```
 
-It runs `make ci`: the grade script and its fault case (`make grade-fault`), `signoff run signoff/hoodoo_corr.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the placed-design gate (`flow/check_placed.tcl`: unmatched SDC names, unconstrained endpoints, illegal macros, unconnected supplies), the floorplan and scan check (`scripts/check_floorplan.tcl`, which traces every chain) with its fault case, and `signoff run --early` on the placed database.
+It runs `make ci`: the grade script and its fault case (`make grade-fault`), `signoff run signoff/hoodoo_corr.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the placed-design gate (`flow/check_placed.tcl`), the floorplan and scan check (`scripts/check_floorplan.tcl`) with its fault case, and `signoff run --early` on the placed database.
 
 ## Building
 
@@ -70,14 +86,14 @@ It runs `make ci`: the grade script and its fault case (`make grade-fault`), `si
 |---|---|
 | `make grade` | graded Liberty copies, the grade SDC block and the trunk rule in build/grade |
 | `make synth`, `make floorplan`, `make place` | the flow stages in build/flow; a stage runs again only when its inputs' content changes |
-| `make cts`, `make global_route`, `make route`, `make gds` | clock tree, global and detailed routing, fill, final reports and GDS |
-| `make eco`, `make gds USE_ECO=1` | the repair ECO on the routed block with its own route and fill (`flow/eco.tcl`), and the GDS finished from it (off by default, see the status) |
+| `make cts`, `make global_route`, `make route`, `make gds` | clock tree, global route with the balance and repair of `flow/grt_repair.tcl`, detailed route, fill, final reports and GDS |
+| `make route ROUTE_REPAIR=1`, `make eco`, `make gds USE_ECO=1` | the two ECO variants (off by default, see Open items) |
 | `make signoff` | GDS, then `signoff run signoff/hoodoo_corr.toml` and every own check (`scripts/signoff.sh`) |
-| `make views` | abstract LEF, Liberty and SPEF per corner, netlist, GDS and SDC in build/views |
-| `make report-place`, `make image`, `make picture`, `make picture-routed` | timing report and pictures |
+| `make views`, `make views-check` | the hand-off views and their read-back |
+| `make picture-routed` | the routed picture |
 | `make ci` | the CI sequence |
 
-`build/` may be a link to a cache folder.
+The flow runs at eight threads (`NUM_CORES`); the thread count is part of each stage's inputs. `build/` may be a link to a cache folder.
 
 ## Own checks
 
@@ -85,38 +101,29 @@ Each is seen to fail on a damaged input by its `-fault` target, and the grade sc
 
 | Target | What it checks | Last result |
 |---|---|---|
-| `check-floorplan` | outline, utilization, macros, keep-outs, pins, supply layer, routing layers, scan flops and chains, and the chain order at the clock change | PASS (R13) |
-| `check-scan` | a PRBS and an alternating pattern through every chain of a netlist in Icarus: length, data and flop order | PASS on the routed netlist (R13) |
-| `check-xprop` | four-state RTL simulation through both resets and traffic; no control output unknown | PASS (R13) |
-| `check-trunk` | every trunk net's wires on Metal4 and Metal5 at the rule width | FAIL, 410 of 1,803 nets (R13) |
-| `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner, utilization | FAIL, skew 0.390 ns at slow (R13); PASS after the ECO, 0.269 ns (R13F) |
-| `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.386 (R13) |
-| `power_sources.tcl` | writes the IR feed points at the chip strap crossings into `signoff/power_sources.toml` (generated) | 320 points a rail |
+| `check-floorplan` | outline, utilization, macros, keep-outs, pins, supply layer, routing layers, scan flops and chains, and the chain order at the clock change | PASS (R14) |
+| `check-scan` | a PRBS and an alternating pattern through every chain of the routed netlist in Icarus | PASS (R14) |
+| `check-xprop` | four-state RTL simulation through both resets and traffic | PASS (R14) |
+| `check-trunk` | every trunk net's wires on Metal4 and Metal5 at the rule width | FAIL, 428 of 1,858 trunk nets have Metal2 or Metal3 pieces beyond the 3 um pin access (R14) |
+| `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner | PASS, 0.277 / 0.176 / 0.131 ns (R14) |
+| `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.387 (R14) |
+| `views-check` | every hand-off view read back by the tool that consumes it | PASS (R14) |
 
 ## Verification
 
-The testbench (`tb/`) is written from the interface specification against an untimed reference model. Its eleven runs cover the sustained workload, each reset alone and together at the minimum length, register resets at every edge of a bank or code write, resets in test mode, alignment with bursts, the stop, realignment and overflow sweep over a block's closing samples, the bank window, the FIFO contract, result-port stalls, code and repetition limits, the registers and two random runs. All pass in RTL simulation and in gate simulation of the synthesized and final netlists (run R13). The reset and test pins reach the block through module-level copies in the bench, because the gate simulator never evaluated again a gate that only class tasks drive (run R08).
+The testbench (`tb/`) is written from the interface specification against an untimed reference model. Its eleven runs cover the sustained workload, each reset alone and together at the minimum length, register resets at every edge of a bank or code write, resets in test mode, alignment with bursts, the stop, realignment and overflow sweep over a block's closing samples, the bank window, the FIFO contract, result-port stalls, code and repetition limits, the registers and two random runs. The bench also times the first acknowledge after every core reset against the interface specification's earliest edge; on a copy of the RTL whose bridge reset copy is one flop deep (`tests/cases/ack_delay_fault.patch`) it fails, as it must. All runs pass in RTL simulation and in gate simulation of the synthesized and final netlists (R14).
 
-Coverage: 99.74% of lines and 99.72% of branches (`signoff --only coverage`). The default of two state machines whose codes are all named is excluded with its reason; the default of the register access state machine is left uncovered.
+Coverage: 99.74% of lines and 99.71% of branches. The default of two state machines whose codes are all named is excluded with its reason.
 
-Mutants: 26 of 30 drawn mutants and 15 of 20 in control logic are caught (bars 26 and 14). Nine survive, and each is listed here as a weakness of the tests. The lost resets of `u_sequencer.readout_start` and `u_regs.u_sample_counter.event_seen` clear at the first clock edge in reset, so no legal reset shows them. `u_bridge.u_core_reset_copy.stage1` stuck at 1 only shortens the acknowledge delay after a core reset, which the specification leaves open. `u_readout.line_full` bit 0 stuck would show only with an odd `LAGS`. The lane input and address loads in idle cycles (`u_lane0.in_dump_i`, `u_lane2.access_addr`, `u_lane2.access_dump_i`, `u_lane1.store_addr`) still land before they are used, because operations are at least two cycles apart, and `u_lane0.rd_grant` during window operations needs RUN clear and every slot free, when the readout never issues. No better test for them has been found.
+Mutants: 27 of 30 drawn mutants and 15 of 20 in control logic are caught (bars 26 and 14). Eight survive, and no legal input shows them. The lost resets of `u_sequencer.readout_start` and `u_regs.u_sample_counter.event_seen` clear at the first `clk_core` edge of the minimum 200 ns reset, since their inputs are held at 0 by registers that the reset clears. `u_readout.line_full` bit 0 stuck shows only with an odd `LAGS`, and the block is built with 40. The lane input and address loads in idle cycles (`u_lane0.in_dump_i`, `u_lane2.access_addr`, `u_lane2.access_dump_i`, `u_lane1.store_addr`) land before they are used, because lane operations are at least two cycles apart. `u_lane0.rd_grant` inverted for window writes matters only while the readout reads a slot, and a window operation reaches a lane only while RUN is clear and every slot is free.
 
-RTL freeze: the RTL was frozen at commit 6eb147d. Commit fa4abd7 moves the lane's saturating add into a module of its own (`corr_saturating_adder`) without a change of function, for the R11 path report of about 6.5 ns of ripple carry on the lane add (runs/r12_adder_channel.rst); bench, coverage and mutants were run again on it (15 of 15 bench runs, 99.74% of lines, 99.71% of branches, mutants 26 of 30 and 15 of 20). The outline is fixed in the flow at the R10 die, 2439.36 um by 1534.68 um, 3,743,637 um2 (core 2419.20 by 1512.00 um).
-
-Not run yet: the hand-off views (`make views`) on the routed block and `signoff run --release`.
-
-## Next steps
-
-- Make the ECO incremental: the repair in the session of the route stage (`POST_DETAIL_ROUTE_TCL`), where the router keeps its wiring, or find what the full route of `flow/eco.tcl` does differently from the route stage, since it loses 0.3 to 0.4 ns of setup.
-- Build the south half of the H-tree from the bank layout (one tap per lane channel) and balance on global-route parasitics before detailed routing, so that fewer delay cells and trunk nets are needed.
-- Bring the trunk nets of the delay cells and leaf trees onto Metal4 and Metal5, and add the spacing of the rule to the trunk check.
-- The hand-off views (`make views`) and `signoff run --release` on the closing database.
+RTL freeze: the RTL was frozen at commit 6eb147d. Commit fa4abd7 moves the lane's saturating add into a module of its own without a change of function (runs/r12_adder_channel.rst).
 
 ## Documents
 
-- `doc/specification.rst`: the design, sizes and margins, floorplan and clocking
+- `doc/specification.rst`: the design, sizes and margins, floorplan, clocking and power
 - `doc/interface.rst`: ports, registers, collisions and resets
-- `doc/integration.rst`: pin order, supplies and the chip strap assumption for the IR figure, and the grade script
-- `doc/design_review.rst`: review cases and the tests that cover them
+- `doc/integration.rst`: pin order, supplies and the IR figures, clocks and port timing, resets and test, electromigration, and the grade script
+- `doc/design_review.rst`: review cases and the tests or runs that cover them
 - `runs/runs.rst`: the run table and a record of each run
-- `runs/signoff.csv`: the sign-off figures of run R13, written by `signoff run --record`
+- `runs/signoff.csv`: the sign-off figures of run R14, written by `signoff run --record`
