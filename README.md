@@ -8,7 +8,7 @@ The picture is the routed block of run R14 (`flow/image.tcl`): the correlator ar
 
 ## Status
 
-**Not signed off.** Release 1.0 is commit beb7cb8 with run R14. R14 was built at eight threads by the flow of fc05625, which beb7cb8 reproduces (every stage of `make gds` up to date in a checkout of it on R14's build folder). With the sign-off files of bdabd94 the sign-off command gives SIGNOFF OPEN on it (`make signoff`, `SIGNOFF_ARGS=--record`): 28 checks pass, and slack is open (setup at slow by -0.167 ns on the lane 0 add and hold at fast by -0.015 ns on one SRAM address). The release run (`signoff run signoff/hoodoo_corr.toml --release` in a clean checkout of beb7cb8 on R14's build folder, whose every stage was up to date) gives SIGNOFF FAIL: 29 passed, slack failed, since an open item fails there, and the record check passes against `runs/signoff.csv`. The release run did not rebuild the block from an empty build folder, and the ECO stage is not part of it (see Open items). Of the own checks, the trunk check fails; the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. Every open item, with its best figure and cause, is listed under Open items and in `signoff/pending`. CI (`bash .ci/run`) passed on de72938 (local run with an empty HOME, 18 minutes).
+**Not signed off.** Release 1.0 is commit beb7cb8 with run R14. R14 was built at eight threads by the flow of fc05625, which beb7cb8 reproduces (every stage of `make gds` up to date in a checkout of it on R14's build folder). With the sign-off files of bdabd94 the sign-off command gives SIGNOFF OPEN on it (`make signoff`, `SIGNOFF_ARGS=--record`): 28 checks pass, and slack is open (setup at slow misses by 0.167 ns on the lane 0 add, and hold at fast by 0.015 ns on one SRAM address). The release run (`signoff run signoff/hoodoo_corr.toml --release` in a clean checkout of beb7cb8 on R14's build folder, whose every stage was up to date) gives SIGNOFF FAIL: 29 passed, slack failed, since an open item fails there, and the record check passes against `runs/signoff.csv`. The release run did not rebuild the block from an empty build folder, and the ECO stage is not part of it (see Open items). Of the own checks, the trunk check fails; the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. Every open item, with its best figure and cause, is listed under Open items and in `signoff/pending`. CI (`bash .ci/run`) passed on de72938 (local run with an empty HOME, 18 minutes).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -16,7 +16,7 @@ The picture is the routed block of run R14 (`flow/image.tcl`): the correlator ar
 | Setup at slow, func | 7.2727 ns period, 0.22 ns uncertainty, 1.113 late cell derate | -0.167 ns on 7 endpoints, TNS -0.444 ns (the lane 0 add to its store sums, one lag sum, one register read word) | R14, fc05625 |
 | Setup, shift mode and typical and fast | as above | met | R14, fc05625 |
 | Hold at slow, typical and fast | 0.05 ns uncertainty | met at slow and typical; -0.015 ns at fast on one SRAM address input (`u_readout.rd_addr[4]` to `u_lane1.u_bank_i` A_ADDR[4]) in both modes | R14, fc05625 |
-| Cells | about 30,000 planned | 45,532 logic cells, 96,754 in the synthesized netlist with buffers and ties (planned size corrected, see R01) | R14, fc05625 |
+| Cells | about 30,000 planned | 45,532 logic cells by the sign-off count, 96,754 in the synthesized netlist with buffers and ties (planned size corrected, see R01) | R14, fc05625 |
 | Outline | about 1.6:1, long edge north; die at most 3,743,700 um2 | 2439.36 x 1534.68 um (3,743,637 um2), fixed in the flow; sign-off goals PASS | R14, fc05625 |
 | Pins | data north in the shared order, register port west | floorplan check PASS; pin table in the integration notes | R14, fc05625 |
 | Scan | 8 chains, full scan, clock gates | 8 chains, clk_reg flops first behind one lockup latch; scan shift simulation PASS on the routed netlist | R14, fc05625 |
@@ -35,7 +35,7 @@ The picture is the routed block of run R14 (`flow/image.tcl`): the correlator ar
 | Mutants | sign-off bars (26 of 30, 14 of 20) | 27 of 30 and 15 of 20 in control logic caught | R14, fc05625 |
 | Hand-off views | built and read back | `make views` and `make views-check` PASS on the R14 database (69,089 instances, 223 ports, die-sized GDS and LEF); `make views-check-fault` fails as it must on a cut Liberty and a missing pin; port timing in runs/views_r13.rst (section Views of run R14) | R14, bdabd94 |
 
-The block is one level, so flat timing across a hierarchy does not apply.
+Run R14's database was built by the flow of fc05625, and every figure in the table comes from its sign-off run with the files of bdabd94; the bench, coverage, mutant and gate simulation rows rest on the testbench of f99b240. The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Open items
 
