@@ -1,6 +1,6 @@
-======================================
+=======================================
 R15 Repair in the route stage's session
-======================================
+=======================================
 
 Trial on run R14's global route: commit fc05625 with ``flow/route_eco.tcl`` as
 ``POST_DETAIL_ROUTE_TCL`` (what ``make route ROUTE_REPAIR=1`` gives at

@@ -1,6 +1,6 @@
-=====================================
+========================================
 R16 Wider repair margins at global route
-=====================================
+========================================
 
 Commit fd9e425, eight threads, from a copy of run R14's build folder, so
 that synthesis, floorplan, placement and the clock tree were up to date and
@@ -54,5 +54,9 @@ One net stayed over its antenna ratio after the three rounds, a long
 Metal2 run on a port net, the same class as ``dump_data[60]`` in run R13.
 With two open classes against R14's one, the flow returns to R14's margins
 (87c3af6). Widening the margins together with one more antenna round, or a
-jumper on that port net, is the next attempt. The rest of R16's sign-off run
-(DRC, LVS and the own checks) was not read for this record.
+jumper on that port net, is the next attempt.
+
+The sign-off verdict was SIGNOFF FAIL: 27 passed, antenna failed, slack
+open; routing, DRC and LVS passed. The clock report passed with 0.275,
+0.176 and 0.131 ns of clk_core skew at slow, typical and fast, and the trunk
+check failed on 423 of 1,858 trunk nets.
