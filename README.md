@@ -8,7 +8,7 @@ The picture is the routed block of run R14 (`flow/image.tcl`): the correlator ar
 
 ## Status
 
-**Not signed off.** Release 1.0 is commit beb7cb8 with run R14. R14 was built at eight threads by the flow of fc05625, which beb7cb8 reproduces (every stage of `make gds` up to date in a checkout of it on R14's build folder). With the sign-off files of bdabd94 the sign-off command gives SIGNOFF OPEN on it (`make signoff`, `SIGNOFF_ARGS=--record`): 28 checks pass, and slack is open (setup at slow misses by 0.167 ns on the lane 0 add, and hold at fast by 0.015 ns on one SRAM address). The release run (`signoff run signoff/hoodoo_corr.toml --release` in a clean checkout of beb7cb8 on R14's build folder, whose every stage was up to date) gives SIGNOFF FAIL: 29 passed, slack failed, since an open item fails there, and the record check passes against `runs/signoff.csv`. The release run did not rebuild the block from an empty build folder, and the ECO stage is not part of it (see Open items). Of the own checks, the trunk check fails; the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. Every open item, with its best figure and cause, is listed under Open items and in `signoff/pending`. CI (`bash .ci/run`) passed on de72938 (local run with an empty HOME, 18 minutes).
+**Not signed off.** Release 1.0 is commit beb7cb8 with run R14. R14 was built at eight threads by the flow of fc05625, which beb7cb8 reproduces (every stage of `make gds` up to date in a checkout of it on R14's build folder). With the sign-off files of bdabd94 the sign-off command gives SIGNOFF OPEN on it (`make signoff`, `SIGNOFF_ARGS=--record`): 28 checks pass, and slack is open (setup at slow misses by 0.167 ns on the lane 0 add, and hold at fast by 0.015 ns on one SRAM address). The release run (`signoff run signoff/hoodoo_corr.toml --release` in a clean checkout of beb7cb8 on R14's build folder, whose every stage was up to date) gives SIGNOFF FAIL: 29 passed, slack failed, since an open item fails there, and the record check passes against `runs/signoff.csv`. The release run did not rebuild the block from an empty build folder, and the ECO stage is not part of it (see Open items). Of the own checks, the trunk check fails; the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. Every open item, with its best figure and cause, is listed under Open items and in `signoff/pending`. CI (`bash .ci/run`) passed on 198fd3a (local run with an empty HOME, 17 minutes).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
