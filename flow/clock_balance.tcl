@@ -95,6 +95,158 @@ proc pad_root {root cell_name index} {
   }
 }
 
+# Place each root's chain of delay cells in free sites beside it
+# Legalized from the root's own place, the delay cells of a chain ended 5 to
+# 40 um apart in the dense rows, and the router joined them on Metal2 and
+# Metal3 beyond pin access (157 of the 428 trunk nets that failed the trunk
+# check in run R14). Each chain is put in abutting free sites of the root's
+# row or a row near it, the cell that drives the root next to the root.
+proc place_chains {roots} {
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+  # Collect each chain, from the root upstream
+  set chains [dict create]
+  set chain_cells [dict create]
+  foreach root $roots {
+    set chain {}
+    set inst $root
+    while {1} {
+      set driver ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          foreach source [[$iterm getNet] getITerms] {
+            if {[$source isOutputSignal]} {
+              set driver [$source getInst]
+            }
+          }
+        }
+      }
+      if {$driver eq "" || ![string match clk_core_pad* [$driver getName]]} {
+        break
+      }
+      lappend chain $driver
+      dict set chain_cells [$driver getName] 1
+      set inst $driver
+    }
+    if {[llength $chain]} {
+      dict set chains [$root getName] $chain
+    }
+  }
+
+  # Mark the used sites of every row
+  set rows [dict create]
+  set row_height 0
+  set base ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list $row [$box xMin] [$box xMax]]
+    set row_height [$box dy]
+    set base [expr {$base eq "" ? [$box yMin] : min($base, [$box yMin])}]
+  }
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $chain_cells [$inst getName]]} {
+      lappend keepouts [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend keepouts [$blockage getBBox]
+  }
+  set used [dict create]
+  foreach box $keepouts {
+    set first [expr {max(0, ([$box yMin] - $base) / $row_height)}]
+    set last [expr {([$box yMax] - $base + $row_height - 1) / $row_height - 1}]
+    for {set index $first} {$index <= $last} {incr index} {
+      dict lappend used [expr {$base + $index * $row_height}] [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  # Put each chain in the nearest free span beside its root
+  set placed 0
+  set apart 0
+  dict for {name chain} $chains {
+    set root [$block findInst $name]
+    set root_box [$root getBBox]
+    set width 0
+    foreach cell $chain {
+      incr width [[$cell getMaster] getWidth]
+    }
+    set root_index [expr {([$root_box yMin] - $base) / $row_height}]
+    set best ""
+    for {set index [expr {$root_index - 8}]} {$index <= $root_index + 8} {incr index} {
+      set y [expr {$base + $index * $row_height}]
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      set distance_y [expr {abs($y - [$root_box yMin])}]
+      set spans [lsort -integer -index 0 [expr {[dict exists $used $y] ? [dict get $used $y] : {}}]]
+      foreach segment [dict get $rows $y] {
+        lassign $segment db_row row_left row_right
+        set site [[$db_row getSite] getWidth]
+        set start $row_left
+        foreach span [concat $spans [list [list $row_right $row_right]]] {
+          lassign $span span_left span_right
+          if {$span_right <= $row_left} {
+            continue
+          }
+          set free_left [expr {$row_left + (($start - $row_left + $site - 1) / $site) * $site}]
+          set free_right [expr {$row_left + ((min($span_left, $row_right) - $row_left) / $site) * $site}]
+          if {$free_right - $free_left >= $width} {
+            # Take the end of the free span nearest the root
+            if {$free_right <= [$root_box xMin]} {
+              set x [expr {$free_right - $width}]
+            } elseif {$free_left >= [$root_box xMax]} {
+              set x $free_left
+            } else {
+              set x [expr {min(max($free_left, [$root_box xMin] - $width), $free_right - $width)}]
+              set x [expr {$row_left + (($x - $row_left) / $site) * $site}]
+            }
+            set gap_x [expr {max(0, max($x - [$root_box xMax], [$root_box xMin] - $x - $width))}]
+            set cost [expr {$gap_x + $distance_y}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+              set best [list $cost $x $y [$db_row getOrient] [expr {$x + $width <= [$root_box xMin] + $site}]]
+            }
+          }
+          set start [expr {max($start, $span_right)}]
+          if {$start >= $row_right} {
+            break
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best cost x y orient west
+    if {$cost > 3 * $dbu} {
+      incr apart
+    }
+
+    # Lay the chain out from the root's side
+    if {$west} {
+      set position [expr {$x + $width}]
+      foreach cell $chain {
+        set position [expr {$position - [[$cell getMaster] getWidth]}]
+        $cell setOrient $orient
+        $cell setLocation $position $y
+        $cell setPlacementStatus PLACED
+      }
+    } else {
+      set position $x
+      foreach cell $chain {
+        $cell setOrient $orient
+        $cell setLocation $position $y
+        $cell setPlacementStatus PLACED
+        set position [expr {$position + [[$cell getMaster] getWidth]}]
+      }
+    }
+    dict lappend used $y [list $x [expr {$x + $width}]]
+    incr placed
+  }
+  puts "clock_balance: [dict size $chains] delay cell chains, $placed placed beside their roots, $apart of them more than 3 um away"
+}
+
 # Pad every leaf root that ends early
 # A cell's delay depends on its load, so each pass measures the arrivals again
 # and pads what is left. Returns the number of delay cells added.
@@ -107,6 +259,7 @@ proc balance_pass {leaf stage} {
     [dict size $arrivals] [expr {$leaf ? "leaf buffers" : "leaf trees"}] $earliest $latest]
   set limit [expr {$leaf ? $::env(CLOCK_BALANCE_LEAF_TOLERANCE) : $::env(CLOCK_BALANCE_TOLERANCE)}]
   set added 0
+  set padded {}
   dict for {name arrival} $arrivals {
     if {$latest - $arrival <= $limit} {
       continue
@@ -120,8 +273,10 @@ proc balance_pass {leaf stage} {
         incr added
       }
     }
+    lappend padded $root
   }
   puts "$stage: $added delay cells added"
+  place_chains $padded
   return $added
 }
 

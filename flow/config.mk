@@ -133,28 +133,47 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # the stage on 31 overflows at the head of the center channel (GRT-0232).
 export SKIP_ANTENNA_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-# After the stock repair, the leaf trees are balanced again, antennas are
-# repaired to 20% under their limit, and slew, capacitance, setup (with a
-# 0.10 ns margin) and hold are repaired once more.
+# Run R24 left one net after three rounds (88, 7, 2, 1).
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# After the stock repair, the leaf trees are balanced again, slew,
+# capacitance, setup and hold are repaired once more with wider margins,
+# antennas are repaired to 20% under their limit, slew and capacitance are
+# repaired on the diodes' nets, and setup once more after that.
 export POST_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
-export CLOCK_BALANCE_GRT_PASSES = 1
+export CLOCK_BALANCE_GRT_PASSES = 2
 export GRT_ANTENNA_RATIO_MARGIN = 20
-export GRT_SETUP_SLACK_MARGIN = 0.10
+export GRT_SETUP_SLACK_MARGIN = 0.25
+export GRT_HOLD_SLACK_MARGIN = 0.15
 export DETAILED_ROUTE_END_ITERATION = 30
 export TRUNK_NDR_TCL = build/grade/trunk_ndr.tcl
 export OR_SEED = 7
 
 # Routed block ECO
-export ECO_TCL = flow/eco.tcl
-# The same repair can run in the route stage's own session, where the router
-# keeps its wiring (make route ROUTE_REPAIR=1). It repairs setup by sizing
-# alone and leaves a block with no violation as it is. Off by default: in run
-# R17 it took setup at slow from -0.509 to -0.440 ns but TNS from -0.509 to
-# -7.323 ns on its own extraction, and left 7 pins over the slew limit.
+# The last violations are repaired in the route stage's own session, where
+# the router keeps its wiring and routes only the changed nets
+# (flow/route_eco.tcl, on by default; ROUTE_REPAIR=0 leaves it out). It sizes
+# cells on the extracted wires and adds buffers only for hold, and a block
+# with no violation is left as it is. Its earlier form, with the resizer's
+# buffering, made setup worse in runs R15 and R25. The separate stage
+# (make eco, USE_ECO=1) routes every net again, since the router cannot read
+# its own wiring back from a saved database.
+ROUTE_REPAIR ?= 1
 ifeq ($(ROUTE_REPAIR),1)
 export POST_DETAIL_ROUTE_TCL = flow/route_eco.tcl
 endif
+export ECO_TCL = flow/eco.tcl
+# Sizing on the extracted wires: slew to 10% under its limit, setup to 0.02 ns
+# at every corner in up to three rounds of the failing paths, each change
+# worth at least 2 ps, hold kept at or above 0.02 ns (or where it stood), and
+# no resized cell moved more than 5 um; two passes of sizing, route and
+# extraction.
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.02
+export ECO_SETUP_ROUNDS = 3
+export ECO_MIN_GAIN = 0.002
+export ECO_MAX_MOVE_UM = 5
+export ECO_PASSES = 2
 # Capacitance of the extracted wires at each corner, against the nominal rules,
 # as sign-off takes it
 export ECO_CAP_SCALE = slow 1.12 fast 0.88

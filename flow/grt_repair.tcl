@@ -33,8 +33,9 @@ puts [format "grt: %d leaf trees, latest register arrival %.3f to %.3f ns after 
   [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # Repair slew, capacitance, setup and hold with the balanced tree
-# Setup is repaired with a margin here, since sign-off read setup 0.12 ns
-# worse than this stage did in run R13. The resizer routes its own new nets
+# Setup and hold are repaired with margins here, since sign-off read setup
+# 0.12 ns and 0.18 ns worse than this stage did in runs R13 and R14, and hold
+# at fast on an SRAM address 0.11 ns worse in run R14. The resizer routes its own new nets
 # on these parasitics, so only the legalization is wrapped in an incremental
 # route, as in the stock step.
 estimate_parasitics -global_routing
@@ -45,10 +46,97 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_2.rpt
+
+# Strip the chains of rebuffer cells that the repairs leave behind
+# On global routing parasitics the buffer move rebuffers the same adder nets
+# again and again, and left chains of up to 27 sg13g2_buf_1 cells within 30 um
+# of each other (3.3 ns at slow, with 1.87 ns of hold slack to spare at fast,
+# run R17). Without buffer moves, the repair here ended at -0.16 ns (run R20).
+source flow/rebuffer_chains.tcl
+set chain [rebuffer_chain_cells]
+puts "grt: [llength $chain] rebuffer cells in chains"
+if {[llength $chain] > 0} {
+  # Reconnect each chain's loads to the chain's input, then delete its cells
+  # The removal command crashed the global router in the net merge (signal 11
+  # in GlobalRouter::removeNet, run R22), so the chains are taken out by hand
+  # inside an incremental route, and their emptied nets are deleted after it.
+  global_route -start_incremental
+  set block [ord::get_db_block]
+  set in_chain [dict create]
+  foreach name $chain {
+    dict set in_chain $name 1
+  }
+  set removed 0
+  set emptied {}
+  foreach name $chain {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {[dict exists $in_chain $driver]} {
+      continue
+    }
+    # Walk the chain from its head to its tail
+    set cells [list $inst]
+    set output [[$inst findITerm X] getNet]
+    while {1} {
+      set next ""
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+          if {[dict exists $in_chain [[$iterm getInst] getName]]} {
+            set next [$iterm getInst]
+          }
+        }
+      }
+      if {$next eq "" || $loads != 1} {
+        break
+      }
+      lappend cells $next
+      set output [[$next findITerm X] getNet]
+    }
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    foreach cell $cells {
+      set net [[$cell findITerm X] getNet]
+      odb::dbInst_destroy $cell
+      lappend emptied $net
+      incr removed
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_chain_removal.rpt
+  foreach net $emptied {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "grt: $removed rebuffer cells removed"
+  estimate_parasitics -global_routing
+  repair_design_helper
+  repair_timing_helper -setup -skip_buffering
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_chains.rpt
+  estimate_parasitics -global_routing
+  repair_timing_helper -hold
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_chains_hold.rpt
+}
 
 # Repair antennas with a ratio margin
 # The detailed router's wires are longer than the global route's, and run R13
@@ -71,6 +159,15 @@ if {[catch {repair_design_helper} message]} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_3.rpt
+
+  # Repair setup once more after the buffers on the diodes' nets
+  # In run R16 those buffers took setup from +0.058 ns back to -0.05 ns. No
+  # buffers here, so that no new chain is left.
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup -skip_buffering
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_3.rpt
   check_antennas
 }
 

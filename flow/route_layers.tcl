@@ -23,3 +23,4 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # Put the trunk rule on the trunk nets
 source flow/trunk_rule.tcl
+

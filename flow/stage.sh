@@ -88,7 +88,7 @@ esac
 # ORFS routing stages. The layout stages also read the variables that only the
 # project's configuration sets, each in the stages of its section there
 # (Floorplan, Placement, Placement repair, Clock tree, Routing, Routed block
-# ECO, Finishing), or in every layout stage when it stands in another section,
+# ECO, Finishing; the route stage runs the ECO repair too), or in every layout stage when it stands in another section,
 # such as the corner libraries.
 orfs_variables=$(sed -n 's/^\([A-Z_0-9]*\):$/\1/p' "$FLOW_HOME/scripts/variables.yaml" | sort -u)
 non_stage=$(for name in $orfs_stage; do
@@ -106,7 +106,7 @@ if [ "$stage" != synth ]; then
       if (section == "Placement repair" && stage != "place") next
       if (section == "Clock tree" && stage != "cts") next
       if (section == "Routing" && stage != "global_route" && stage != "detail_route" && stage != "eco") next
-      if (section == "Routed block ECO" && stage != "eco") next
+      if (section == "Routed block ECO" && stage != "eco" && stage != "detail_route") next
       if (section == "Finishing" && stage != "finish") next
       print $2
     }' flow/config.mk | sort -u | comm -23 - <(echo "$orfs_variables"))
