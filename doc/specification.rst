@@ -484,9 +484,10 @@ fanout limit of 8 is split into two at the same place.
 Placement parasitics miss the detours of the southern taps, whose wires go
 round the bank macros. On the global route of run R13 the latest arrivals of
 the leaf trees spread over 0.25 ns again, and the routed skew was 0.39 ns at
-slow. The balance is therefore repeated once on global routing parasitics,
-with the same cells and the same 0.10 ns tolerance, before the last repair
-of the global route. Delay cells join no group or fence, so they are placed
+slow. The balance is therefore repeated on global routing parasitics, in
+two passes with the same cells and the same 0.10 ns tolerance, before the
+last repair of the global route (one pass left a 0.21 ns spread in run R24,
+two passes 0.13 ns in run R26). Delay cells join no group or fence, so they are placed
 at the nearest free sites beside their tap buffer or clock gate. The skew among the ``clk_core`` registers must
 stay within 0.30 ns at slow on the routed block, as the clock report measures
 it at every corner.
@@ -501,7 +502,11 @@ Metal4: a trunk net meets its driver and load pins on Metal1, so the via
 stack and short Metal2 and Metal3 pieces are accepted where they lie wholly
 within 3 um of the outline of one of the net's own cells. 3 um is about one
 cell height plus a track or two, which covers an access point beside the pin
-and nothing that runs between cells. ``clk_reg`` has a small tree near
+and nothing that runs between cells. The layer range binds the global route
+only: the detailed router takes one layer range for every net, and where both
+pins of a trunk net lie within a few global routing cells (7.2 um) it may
+leave the guides and join them on Metal2 or Metal3 (run R24: a 21 um Metal3
+run between a delay cell and a clock gate 14 um apart). ``clk_reg`` has a small tree near
 the west edge, built by the tree builder alone.
 
 The SRAM clock arrival is a planned figure, because it trades the read path

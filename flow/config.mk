@@ -177,6 +177,8 @@ export ECO_PASSES = 2
 # Capacitance of the extracted wires at each corner, against the nominal rules,
 # as sign-off takes it
 export ECO_CAP_SCALE = slow 1.12 fast 0.88
+# The extraction runs on a copy of the database in a session of its own
+export ROUTE_EXTRACT_TCL = flow/extract_corners.tcl
 
 # Finishing
 # Plain fillers only, since the kit's decap cells break Metal1 spacing beside

@@ -12,23 +12,22 @@ set block [ord::get_db_block]
 source flow/eco_sizing.tcl
 
 # Extract the routed wires and read them at each corner
-# Sign-off scales the capacitance of the nominal rules for each corner.
-define_process_corner -ext_model_index 0 X
+# Sign-off scales the capacitance of the nominal rules for each corner. The
+# extraction runs on a copy of the database in a session of its own
+# (flow/extract_corners.tcl), since the extractor drops the router's minimum
+# area patches from the wires that it reads.
 proc read_routed_parasitics {when} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set odb $::env(OBJECTS_DIR)/5_2_route_$when.odb
+  set spef $::env(OBJECTS_DIR)/5_2_route_${when}_CORNER.spef
+  write_db $odb
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(ROUTE_EXTRACT_TCL) \
+    >$::env(LOG_DIR)/5_2_route_extract_$when.log 2>@1
+  file delete $odb
   foreach corner $::env(CORNERS) {
-    set factor [dict get $::env(ECO_CAP_SCALE) $corner]
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $::env(OBJECTS_DIR)/5_2_route_${when}_$corner.spef
-    read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route_${when}_$corner.spef
+    read_spef -corner $corner [string map [list CORNER $corner] $spef]
   }
-
-  # Put the extractor's scale back to one
-  # adjust_rc scales from the factor it applied last, and that factor
-  # outlives a new extraction: without this, the second extraction of a
-  # session read every capacitance 1/0.88 times too high at both corners
-  # (run R26, the figures after the route-stage repair).
-  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
 }
 
 # Report slack, electrical checks and antennas
