@@ -162,3 +162,16 @@ stage's own report still reads one nominal SPEF for both corners, so its
 slack differs from the ECO's and from sign-off's. The repair sees new and
 split nets without wire load (EST-0027), and legalization moved one new cell
 by 150.8 um.
+
+Erratum (run R26)
+-----------------
+
+Two faults of the flow's own extraction, found in run R26 (its record), bear
+on the figures after the ECO (0.44 ns worse than before it) and the minimum area and spacing failures of its route. ``adjust_rc`` scales from the factor that it applied last, and that
+factor outlives a new extraction, so the second extraction of a session read
+every capacitance 1/0.88 times too high at both corners. And the extractor
+drops the detailed router's minimum area patches from every wire that it
+reads, so a database written after an extraction in the same session breaks
+the minimum area rule wherever the router had patched it. The figures after
+the repair here are therefore not what the routed block would have given;
+they were not measured again.

@@ -153,3 +153,16 @@ folder every stage of ``make gds`` at that commit was up to date.
 Sign-off again on the R13 database with the pending list of aad9e12, in a
 copy of the R13 build folder where every stage was up to date: SIGNOFF OPEN,
 26 passed, open antenna, slack and electrical (DRC 2,955 s).
+
+Erratum (run R26)
+-----------------
+
+Two faults of the flow's own extraction, found in run R26 (its record), bear
+on the after-figures of the R13E and R13F ECO stage and its minimum area and spacing failures at sign-off. ``adjust_rc`` scales from the factor that it applied last, and that
+factor outlives a new extraction, so the second extraction of a session read
+every capacitance 1/0.88 times too high at both corners. And the extractor
+drops the detailed router's minimum area patches from every wire that it
+reads, so a database written after an extraction in the same session breaks
+the minimum area rule wherever the router had patched it. The figures after
+the repair here are therefore not what the routed block would have given;
+they were not measured again.

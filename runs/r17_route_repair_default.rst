@@ -63,3 +63,16 @@ Fixes that followed
 - The chain removal matches the last part of the name, and the repair after
   global routing strips the chains (feef787, run R22).
 - The route stage repair is off by default again (0780f8c).
+
+Erratum (run R26)
+-----------------
+
+Two faults of the flow's own extraction, found in run R26 (its record), bear
+on the figures after the route-stage repair (TNS -7.323 ns, 7 slew pins). ``adjust_rc`` scales from the factor that it applied last, and that
+factor outlives a new extraction, so the second extraction of a session read
+every capacitance 1/0.88 times too high at both corners. And the extractor
+drops the detailed router's minimum area patches from every wire that it
+reads, so a database written after an extraction in the same session breaks
+the minimum area rule wherever the router had patched it. The figures after
+the repair here are therefore not what the routed block would have given;
+they were not measured again.

@@ -47,3 +47,16 @@ Conclusion
 Five antenna rounds close the antenna class on R24's flow. The route stage
 repair stays off; a slew repair after the detailed route needs parasitics for
 its own new nets, or sizing alone without the margin.
+
+Erratum (run R26)
+-----------------
+
+Two faults of the flow's own extraction, found in run R26 (its record), bear
+on the figures after the route-stage repair (setup -0.881 ns, 35 slew pins). ``adjust_rc`` scales from the factor that it applied last, and that
+factor outlives a new extraction, so the second extraction of a session read
+every capacitance 1/0.88 times too high at both corners. And the extractor
+drops the detailed router's minimum area patches from every wire that it
+reads, so a database written after an extraction in the same session breaks
+the minimum area rule wherever the router had patched it. The figures after
+the repair here are therefore not what the routed block would have given;
+they were not measured again.

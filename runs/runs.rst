@@ -309,4 +309,14 @@ stood before their first commit (c440b7a).
      - 0 router markers
      - see record
      - r25_antenna_rounds_route_repair.rst
-
+   * - R26
+     - 4eda315 (side branch ``runE``), stages to the tree from R22's folder
+     - 40
+     - GDS and sign-off (routing, DRC and record failed; slack open)
+     - -0.02 at global route; -0.251 before and -0.035 after the route-stage sizing (own extraction); -0.018 at sign-off (4 endpoints, lane 0 Q add)
+     - -0.02 at global route, -0.042 at sign-off
+     - +0.15 at global route, +0.013 at sign-off (fast)
+     - 0
+     - 0 router markers; 9,771 minimum area markers at sign-off (patches stripped by the extraction)
+     - see record
+     - r26_route_sizing.rst
