@@ -320,3 +320,14 @@ stood before their first commit (c440b7a).
      - 0 router markers; 9,771 minimum area markers at sign-off (patches stripped by the extraction)
      - see record
      - r26_route_sizing.rst
+   * - R27
+     - c23f673 from an empty folder; sign-off at 34e9847
+     - 40
+     - GDS and sign-off (SIGNOFF PASS; trunk check failed)
+     - -0.02 at global route; -0.251 before and +0.009 after the route-stage sizing (own extraction); +0.009 at sign-off
+     - -0.02 at global route, 0 at sign-off
+     - +0.15 at global route, +0.013 at sign-off (fast)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 1,199,050 cells, 819,622 macros
+     - r27_clean_build.rst
