@@ -130,3 +130,20 @@ four-state and EM passed, and the trunk check failed, which ends
 ``make signoff`` with an error after every other check has run. ``make
 views`` and ``make views-check`` passed on this database (69,388 instances,
 223 ports).
+
+Release run
+-----------
+
+In the same checkout, pulled to 183aa8d (which adds the figures that the run
+above recorded in ``runs/signoff.csv``; flow files equal c23f673's):
+``signoff run signoff/hoodoo_corr.toml --release -j 8 --out
+build/signoff/release``.
+
+::
+
+   PASS  drc          3 of 3 items passed, 678 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hoodoo_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed as in the run above. These two runs are the
+block's first SIGNOFF PASS.
