@@ -8,7 +8,7 @@ The picture is the routed block of run R27 (`flow/image.tcl`): the correlator ar
 
 ## Status
 
-**SIGNOFF PASS; the own trunk check fails.** Run R27 built commit c23f673 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`); its sign-off ran again at 34e9847, which only takes the slack row off `signoff/pending`, with every flow stage up to date (runs/r27_clean_build.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures, `--record`). The release run (`signoff run signoff/hoodoo_corr.toml --release` in the same checkout at 183aa8d, which adds the figures that R27 recorded in `runs/signoff.csv`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; `make views` and `make views-check` pass on the same database. The route stage ends with the repair on the routed wires (`flow/route_eco.tcl`, on by default): it sized five cells on the extracted wires, routed their 15 nets again and took setup at slow from -0.251 to +0.009 ns. Of the own checks, the trunk check fails (332 of 1,912 trunk nets, up to 36.15 um beyond pin access); the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. The trunk item, with its best figure and cause, is listed under Open items and in `signoff/pending`. CI (`bash .ci/run`) passed on 8173d35 (local run with an empty HOME, 13 minutes); the commits after it change only the pending list, documents and run records.
+**SIGNOFF PASS; the own trunk check fails.** Run R27 built commit c23f673 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`); its sign-off ran again at 34e9847, which only takes the slack row off `signoff/pending`, with every flow stage up to date (runs/r27_clean_build.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures, `--record`). The release run (`signoff run signoff/hoodoo_corr.toml --release` in the same checkout at 183aa8d, which adds the figures that R27 recorded in `runs/signoff.csv`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; `make views` and `make views-check` pass on the same database. The route stage ends with the repair on the routed wires (`flow/route_eco.tcl`, on by default): it sized five cells on the extracted wires, routed their 15 nets again and took setup at slow from -0.251 to +0.009 ns. Of the own checks, the trunk check fails (332 of 1,912 trunk nets, up to 36.15 um beyond pin access); the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. The trunk item, with its best figure and cause, is listed under Open items and in `signoff/pending`. CI (`bash .ci/run`) passed on 3b9d26f (local run with an empty HOME, about 13 minutes); the commit after it changes only this line.
 
 Release 1.1 is commit 183aa8d with run R27 (flow files of c23f673; the commits after it change only documents and run records). Release 1.0 (commit beb7cb8, run R14, SIGNOFF OPEN with slack open) is superseded.
 
