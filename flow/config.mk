@@ -140,7 +140,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # antennas are repaired to 20% under their limit, slew and capacitance are
 # repaired on the diodes' nets, and setup once more after that.
 export POST_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
-export CLOCK_BALANCE_GRT_PASSES = 1
+export CLOCK_BALANCE_GRT_PASSES = 2
 export GRT_ANTENNA_RATIO_MARGIN = 20
 export GRT_SETUP_SLACK_MARGIN = 0.25
 export GRT_HOLD_SLACK_MARGIN = 0.15
@@ -163,6 +163,14 @@ ifeq ($(ROUTE_REPAIR),1)
 export POST_DETAIL_ROUTE_TCL = flow/route_eco.tcl
 endif
 export ECO_TCL = flow/eco.tcl
+# Sizing on the extracted wires: slew to 10% under its limit, setup to 0.02 ns
+# at every corner in up to three rounds of the failing paths, hold kept at or
+# above 0.02 ns (or where it stood), and no resized cell moved more than 5 um.
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.02
+export ECO_SETUP_ROUNDS = 3
+export ECO_MAX_MOVE_UM = 5
 # Capacitance of the extracted wires at each corner, against the nominal rules,
 # as sign-off takes it
 export ECO_CAP_SCALE = slow 1.12 fast 0.88

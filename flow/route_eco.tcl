@@ -4,7 +4,9 @@
 # (make route ROUTE_REPAIR=1). Read back from a saved database, the router
 # saw diagonal segments in untouched wiring (DRT-1010) and left hundreds of
 # thousands of markers, so the separate ECO stage had to route every net again
-# (runs R12 and R13F). Here it routes only the changed nets.
+# (runs R12 and R13F). Here it routes only the changed nets. Cells are sized
+# on the extracted wires (flow/eco_sizing.tcl); buffers are added only for
+# hold, and only when a corner misses it.
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -61,39 +63,49 @@ if {[routed_violations] == 0} {
 
 # Record each cell's master and place
 set cells [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set places [$inst getName] [$inst getLocation]
 }
 
-# Repair slew, capacitance, setup and hold
-# Setup is repaired by sizing alone, which keeps every net and so the
-# extracted wires of every path. In run R15 the repair also balanced the clock
-# again and buffered setup paths, and the new clock and data nets carried no
-# parasitics until the extraction after the route (EST-0027), so setup at slow
-# went from -0.167 to -0.634 ns at sign-off. Hold buffers are placed beside
-# their loads, where their short nets matter little. The route stage drops the
-# margins of the earlier stages, so they are set here.
+# Repair slew, capacitance and setup by sizing on the extracted wires
+# The resizer's own repair made the block worse here three times (runs R15,
+# R17 and R25): its new buffers' nets carried no parasitics while it decided,
+# and legalization moved cells up to 148 um. Sizing keeps every net and its
+# extracted parasitics, and a cell that would move far keeps its old size.
+source flow/eco_sizing.tcl
 global_route -start_incremental
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-  repair_design_helper
-}
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+set changes [dict create]
+eco_fix_electrical slew changes
+eco_fix_electrical capacitance changes
+eco_fix_setup changes {}
+set reverted [eco_legalize $changes $places]
+puts "eco: [dict size $changes] cells sized, [llength $reverted] of them put back"
+report_routed_figures sized
 
-# Legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Repair hold with buffers beside their loads
+# Only when a corner misses hold. The buffers' short new nets carry no
+# parasitics until the extraction after the route.
+set hold_miss 0
+foreach corner $::env(CORNERS) {
+  if {[sta::worst_slack -scene $corner -min] < 0.0} {
+    set hold_miss 1
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {$hold_miss} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 
