@@ -164,13 +164,17 @@ export POST_DETAIL_ROUTE_TCL = flow/route_eco.tcl
 endif
 export ECO_TCL = flow/eco.tcl
 # Sizing on the extracted wires: slew to 10% under its limit, setup to 0.02 ns
-# at every corner in up to three rounds of the failing paths, hold kept at or
-# above 0.02 ns (or where it stood), and no resized cell moved more than 5 um.
+# at every corner in up to three rounds of the failing paths, each change
+# worth at least 2 ps, hold kept at or above 0.02 ns (or where it stood), and
+# no resized cell moved more than 5 um; two passes of sizing, route and
+# extraction.
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.02
 export ECO_SETUP_ROUNDS = 3
+export ECO_MIN_GAIN = 0.002
 export ECO_MAX_MOVE_UM = 5
+export ECO_PASSES = 2
 # Capacitance of the extracted wires at each corner, against the nominal rules,
 # as sign-off takes it
 export ECO_CAP_SCALE = slow 1.12 fast 0.88

@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 # Extract the routed wires and read them at each corner
 # The extraction rules are nominal. Sign-off scales their capacitance for each
 # corner, and read setup 0.46 ns worse at slow than one nominal extraction did
-# on run R12, so each corner reads its own scaled copy. Every adjust_rc factor
-# applies to the extracted values, not to the last scaling.
+# on run R12, so each corner reads its own scaled copy. Each adjust_rc factor
+# applies to the extracted values, and the scale is put back to one after the
+# last corner.
 define_process_corner -ext_model_index 0 X
 proc read_extracted_parasitics {when} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -20,6 +21,13 @@ proc read_extracted_parasitics {when} {
     write_spef $::env(OBJECTS_DIR)/5_4_eco_${when}_$corner.spef
     read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_${when}_$corner.spef
   }
+
+  # Put the extractor's scale back to one
+  # adjust_rc scales from the factor it applied last, and that factor
+  # outlives a new extraction: without this, the second extraction of a
+  # session read every capacitance 1/0.88 times too high at both corners
+  # (run R26, the figures after the route-stage repair).
+  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
 }
 
 # Report slack, electrical checks and antennas

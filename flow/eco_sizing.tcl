@@ -144,15 +144,16 @@ proc eco_figures {} {
   return $figures
 }
 
-# A trial is kept when it raises the worst setup slack or the total without
-# lowering either at any corner, and leaves hold at or above its own floor.
+# A trial is kept when it raises the worst setup slack or the total by at
+# least ECO_MIN_GAIN without lowering either at any corner, and leaves hold at
+# or above its own floor.
 proc eco_better {before after hold_floor} {
   set gain 0
   foreach {wns0 tns0 hold0} $before {wns1 tns1 hold1} $after {
     if {$wns1 < $wns0 - 1e-4 || $tns1 < $tns0 - 1e-4 || $hold1 < min($hold0, $hold_floor) - 1e-4} {
       return 0
     }
-    if {$wns1 > $wns0 + 1e-4 || $tns1 > $tns0 + 1e-4} {
+    if {$wns1 > $wns0 + $::env(ECO_MIN_GAIN) || $tns1 > $tns0 + $::env(ECO_MIN_GAIN)} {
       set gain 1
     }
   }
@@ -160,7 +161,10 @@ proc eco_better {before after hold_floor} {
 }
 
 # Instances on the worst setup path to an endpoint
-# Cells that drive a clock net (the tree) and macros are left out.
+# Cells on a clock net (the tree, registers and clock gates) and macros are
+# left out: a resized register moves its clock pin, and the route of its leaf
+# clock net with it. In run R26, ten of the sixteen cells sized were
+# registers, each for less than 1 ps.
 proc eco_path_cells {path_end} {
   set cells {}
   foreach pin [[$path_end path] pins] {
@@ -175,7 +179,7 @@ proc eco_path_cells {path_end} {
     set clock 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
         set clock 1
       }
     }
@@ -200,7 +204,7 @@ proc eco_setup_met {margin} {
 # The worst paths at each corner are walked from their worst endpoint; each
 # cell on them tries every larger size and keeps the best one that the
 # acceptance rule allows.
-proc eco_fix_setup {changes_var skip} {
+proc eco_fix_setup {changes_var} {
   upvar $changes_var changes
   set margin $::env(ECO_SETUP_MARGIN)
   set hold_floor $::env(ECO_HOLD_MARGIN)
@@ -229,7 +233,7 @@ proc eco_fix_setup {changes_var skip} {
       if {[eco_setup_met $margin]} {
         break
       }
-      if {[dict exists $tried $inst] || $inst in $skip} {
+      if {[dict exists $tried $inst]} {
         continue
       }
       dict set tried $inst 1

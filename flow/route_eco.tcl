@@ -9,6 +9,7 @@
 # hold, and only when a corner misses it.
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+source flow/eco_sizing.tcl
 
 # Extract the routed wires and read them at each corner
 # Sign-off scales the capacitance of the nominal rules for each corner.
@@ -21,6 +22,13 @@ proc read_routed_parasitics {when} {
     write_spef $::env(OBJECTS_DIR)/5_2_route_${when}_$corner.spef
     read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route_${when}_$corner.spef
   }
+
+  # Put the extractor's scale back to one
+  # adjust_rc scales from the factor it applied last, and that factor
+  # outlives a new extraction: without this, the second extraction of a
+  # session read every capacitance 1/0.88 times too high at both corners
+  # (run R26, the figures after the route-stage repair).
+  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
 }
 
 # Report slack, electrical checks and antennas
@@ -55,93 +63,101 @@ read_routed_parasitics before
 report_routed_figures before
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end
 
-# Keep a clean routed block as it is
-if {[routed_violations] == 0} {
-  puts "eco: no setup, hold, slew or capacitance violation, nothing to repair"
-  return
-}
-
-# Record each cell's master and place
-set cells [dict create]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  dict set places [$inst getName] [$inst getLocation]
-}
-
-# Repair slew, capacitance and setup by sizing on the extracted wires
-# The resizer's own repair made the block worse here three times (runs R15,
-# R17 and R25): its new buffers' nets carried no parasitics while it decided,
-# and legalization moved cells up to 148 um. Sizing keeps every net and its
-# extracted parasitics, and a cell that would move far keeps its old size.
-source flow/eco_sizing.tcl
-global_route -start_incremental
-set changes [dict create]
-eco_fix_electrical slew changes
-eco_fix_electrical capacitance changes
-eco_fix_setup changes {}
-set reverted [eco_legalize $changes $places]
-puts "eco: [dict size $changes] cells sized, [llength $reverted] of them put back"
-report_routed_figures sized
-
-# Repair hold with buffers beside their loads
-# Only when a corner misses hold. The buffers' short new nets carry no
-# parasitics until the extraction after the route.
-set hold_miss 0
-foreach corner $::env(CORNERS) {
-  if {[sta::worst_slack -scene $corner -min] < 0.0} {
-    set hold_miss 1
+# Repair in passes, each on the extraction of the last route
+# Sizing keeps every net and its extracted parasitics, so the repair decides
+# on the routed wires; the resizer's own repair made the block worse here
+# (runs R15 and R25): its new buffers' nets carried no parasitics while it
+# decided, and legalization moved cells up to 148 um. A cell that would move
+# more than ECO_MAX_MOVE_UM keeps its old size. Buffers are added only for
+# hold, and only when a corner misses it. Each pass routes the changed nets
+# and extracts the block again, so the next pass sees what the route did.
+for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+  # Keep a clean routed block as it is
+  if {[routed_violations] == 0} {
+    puts "eco: no setup, hold, slew or capacitance violation, nothing to repair"
+    break
   }
-}
-if {$hold_miss} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  set locked {}
+
+  # Record each cell's master and place
+  set cells [dict create]
+  set places [dict create]
   foreach inst [$block getInsts] {
-    if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set places [$inst getName] [$inst getLocation]
+  }
+
+  # Size drivers for slew and capacitance, and cells on failing setup paths
+  global_route -start_incremental
+  set changes [dict create]
+  eco_fix_electrical slew changes
+  eco_fix_electrical capacitance changes
+  eco_fix_setup changes
+  set reverted [eco_legalize $changes $places]
+  puts "eco: pass $pass, [dict size $changes] cells sized, [llength $reverted] of them put back"
+  report_routed_figures sized_$pass
+
+  # Repair hold with buffers beside their loads
+  # The buffers' short new nets carry no parasitics until the next extraction.
+  set hold_miss 0
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -scene $corner -min] < 0.0} {
+      set hold_miss 1
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# Unroute the nets of every new, resized or moved cell
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    lappend changed $inst
-  }
-}
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  if {$hold_miss} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
     }
   }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets unrouted"
+  check_placement -verbose
 
-# Route the changed nets and repair their antennas
-detailed_route {*}$::all_args
-set rounds 0
-while {[check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
+  # Unroute the nets of every new, resized or moved cell
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: pass $pass, [llength $changed] new, resized or moved cells, [dict size $nets] nets unrouted"
+  if {[llength $changed] == 0} {
+    break
+  }
+
+  # Route the changed nets and repair their antennas
   detailed_route {*}$::all_args
-  incr rounds
-}
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$::all_args
+    incr rounds
+  }
 
-read_routed_parasitics after
-report_routed_figures after
+  read_routed_parasitics after_$pass
+  report_routed_figures after_$pass
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+}
