@@ -145,6 +145,10 @@ export GRT_ANTENNA_RATIO_MARGIN = 20
 export GRT_SETUP_SLACK_MARGIN = 0.25
 export GRT_HOLD_SLACK_MARGIN = 0.15
 export DETAILED_ROUTE_END_ITERATION = 30
+# The trunk nets are routed first, alone, on Metal4 and Metal5, and fixed
+# before the route of the block (flow/trunk_route.tcl), since the detailed
+# router takes one layer range for every net
+export PRE_DETAIL_ROUTE_TCL = flow/trunk_route.tcl
 export TRUNK_NDR_TCL = build/grade/trunk_ndr.tcl
 export OR_SEED = 7
 
