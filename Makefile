@@ -316,3 +316,66 @@ views-check-fault:
 	else \
 	  echo "views-check-fault: the read-back failed on the truncated Liberty and the missing pin, as it must"; \
 	fi
+
+# Port figures of the integration notes
+# These targets read the routed database, the hand-off views and the graded
+# Liberty, and rebuild none of them. Each mode and corner runs in a session of
+# its own, because with several corners loaded OpenSTA mixes their clock
+# latencies.
+FIGURES_ODB ?= build/flow/results/6_final.odb
+PORT_FIGURES ?= build/port_figures
+PORT_FIGURES_RUNS = func:slow func:typ func:fast shift:slow shift:fast
+PORT_FIGURES_FAULT = $(PORT_FIGURES)/fault
+
+.PHONY: port-figures port-figures-fault
+
+# Print the port slacks, the port registers' clock arrival, the clock pin
+# loads and the reset and scan slacks
+# Every session runs even after a failure, so that one run lists every fault.
+port-figures:
+	mkdir -p $(PORT_FIGURES)
+	for run in $(PORT_FIGURES_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  { FIGURES_MODE=$$mode FIGURES_CORNER=$$corner FIGURES_ODB=$(FIGURES_ODB) VIEWS_DIR=$(VIEWS_DIR) \
+	    openroad -exit -no_init -threads 4 scripts/port_figures.tcl 2>&1; \
+	    echo $$? > $(PORT_FIGURES)/$${mode}_$$corner.status; } | tee $(PORT_FIGURES)/$${mode}_$$corner.log; \
+	done
+	@failed=""; : > $(PORT_FIGURES)/figures.txt; \
+	for run in $(PORT_FIGURES_RUNS); do \
+	  session=$(PORT_FIGURES)/$$(echo $$run | tr : _); \
+	  grep '^port-figures: \(func\|shift\) ' $$session.log >> $(PORT_FIGURES)/figures.txt; \
+	  if [ "$$(cat $$session.status)" != 0 ] || ! grep -q '^port-figures: PASS' $$session.log; then \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	echo "port-figures: figures of $(FIGURES_ODB) (also in $(PORT_FIGURES)/figures.txt)"; \
+	cat $(PORT_FIGURES)/figures.txt; \
+	if [ -n "$$failed" ]; then \
+	  echo "port-figures: FAIL in$$failed"; exit 1; \
+	fi; \
+	echo "port-figures: PASS, every figure found in $(PORT_FIGURES_RUNS)"
+
+# Show that the figures fail on views whose slow SPEF stops halfway and whose
+# fast SPEF is missing
+port-figures-fault:
+	rm -rf $(PORT_FIGURES_FAULT)
+	python3 tests/cases/port_figures_fault.py $(VIEWS_DIR) $(PORT_FIGURES_FAULT)/views
+	for run in func:slow shift:fast; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  { FIGURES_MODE=$$mode FIGURES_CORNER=$$corner FIGURES_ODB=$(FIGURES_ODB) VIEWS_DIR=$(PORT_FIGURES_FAULT)/views \
+	    openroad -exit -no_init -threads 4 scripts/port_figures.tcl 2>&1; \
+	    echo $$? > $(PORT_FIGURES_FAULT)/$${mode}_$$corner.status; } | tee $(PORT_FIGURES_FAULT)/$${mode}_$$corner.log; \
+	done
+	@if [ "$$(cat $(PORT_FIGURES_FAULT)/func_slow.status)" = 0 ] || [ "$$(cat $(PORT_FIGURES_FAULT)/shift_fast.status)" = 0 ]; then \
+	  echo "port-figures-fault: the figures passed damaged views"; exit 1; \
+	elif grep -q '^port-figures: \(func\|shift\) \|^port-figures: PASS' $(PORT_FIGURES_FAULT)/*.log; then \
+	  echo "port-figures-fault: the figures failed, but printed figures from damaged views"; exit 1; \
+	elif ! grep -q '^port-figures: FAIL func slow SPEF .*/hoodoo_corr_slow_1p08V_125C.spef leaves [0-9]* loaded drivers unannotated' \
+	  $(PORT_FIGURES_FAULT)/func_slow.log; then \
+	  echo "port-figures-fault: the figures failed, but not on the cut slow SPEF"; exit 1; \
+	elif ! grep -q '^port-figures: FAIL shift fast .*/hoodoo_corr_fast_1p32V_m40C.spef is missing' \
+	  $(PORT_FIGURES_FAULT)/shift_fast.log; then \
+	  echo "port-figures-fault: the figures failed, but not on the missing fast SPEF"; exit 1; \
+	else \
+	  echo "port-figures-fault: the figures failed on the cut slow SPEF and the missing fast SPEF, as they must"; \
+	fi
