@@ -502,12 +502,21 @@ Metal4: a trunk net meets its driver and load pins on Metal1, so the via
 stack and short Metal2 and Metal3 pieces are accepted where they lie wholly
 within 3 um of the outline of one of the net's own cells. 3 um is about one
 cell height plus a track or two, which covers an access point beside the pin
-and nothing that runs between cells. The layer range binds the global route
-only: the detailed router takes one layer range for every net, and where both
-pins of a trunk net lie within a few global routing cells (7.2 um) it may
-leave the guides and join them on Metal2 or Metal3 (run R24: a 21 um Metal3
-run between a delay cell and a clock gate 14 um apart). ``clk_reg`` has a small tree near
-the west edge, built by the tree builder alone.
+and nothing that runs between cells.
+
+The layer range binds the global route only. The detailed router takes one
+layer range for every net, and where pins of a trunk net lie within a few
+global routing cells (7.2 um) it joins them on Metal2 or Metal3 (run R27: 332
+of 1,912 trunk nets, up to 36 um beyond a cell, among them abutting delay
+cells joined on Metal3). The trunk nets are therefore detail-routed first and
+alone, in a session of their own on the global route database, with the range
+set to Metal4 and Metal5, so that each Metal1 pin is reached by a via stack
+inside its cell. Their antenna violations are repaired in the same route, with
+diodes beside the gates. The diodes and trunk wires are then copied into the
+route stage's block, and the route of the block starts with them in place.
+
+``clk_reg`` has a small tree near the west edge, built by the tree builder
+alone.
 
 The SRAM clock arrival is a planned figure, because it trades the read path
 against the hold requirement of the macro inputs (see Timing budgets). The

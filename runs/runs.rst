@@ -331,3 +331,25 @@ stood before their first commit (c440b7a).
      - 0 router markers, DRC 0, LVS clean
      - 1,199,050 cells, 819,622 macros
      - r27_clean_build.rst
+   * - R28
+     - 68c3528 from an empty folder
+     - 40
+     - detailed route, stopped in its first iteration
+     - -0.02 at global route (as R27)
+     - -0.02 at global route
+     - +0.15 at global route
+     - 0
+     - trunk route 0 markers; block route stopped
+     - as R27
+     - r28_trunk_first.rst
+   * - R29
+     - 4724ec2 from an empty folder
+     - 40
+     - detailed route, stopped at its end with unrouted nets
+     - -0.02 at global route; -0.148 before and +0.027 after the route-stage sizing
+     - -0.02 at global route, 0 after the sizing
+     - +0.15 at global route, +0.015 after the sizing (fast)
+     - 0
+     - 0 router markers; no database written
+     - as R27
+     - r29_trunk_session.rst

@@ -249,3 +249,79 @@ arrival without derates, in ns:
      - 1.088
      - 0.654
      - 0.405
+
+Views of run R27
+----------------
+
+``make views`` and ``make views-check`` ran in run R27's checkout (commit
+183aa8d, flow files of c23f673) on its routed block, which passes sign-off.
+Every view read back: 69,388 netlist instances of 54 masters, 9 macros and
+223 ports; the abstract is 2439.360 x 1534.680 um with 126 north, 79 west
+and 18 east signal pins; the GDS places 726,640 instances of 73 cells. The
+port timing stays within every budget. Referred to the mean register clock
+arrival without derates (2.392, 1.530 and 1.054 ns on ``clk_core`` and
+0.582, 0.386 and 0.279 ns on ``clk_reg`` at slow, typical and fast), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Budget
+     - Slow
+     - Typical
+     - Fast
+   * - Sample inputs and ``res_ready``
+     - setup
+     - at most 4.153
+     - 3.175
+     - 1.903
+     - 1.204
+   * - Sample inputs and ``res_ready``
+     - hold
+     - at most -0.050
+     - -0.927
+     - -0.557
+     - -0.362
+   * - Result outputs
+     - clock-to-out, longest
+     - at most 3.753
+     - 1.552
+     - 0.910
+     - 0.553
+   * - Result outputs
+     - clock-to-out, shortest
+     - at least 0.050
+     - 0.746
+     - 0.449
+     - 0.288
+   * - Register inputs
+     - setup
+     - at most 21.780
+     - 2.819
+     - 1.688
+     - 1.077
+   * - Register inputs
+     - hold
+     - at most -0.050
+     - -0.557
+     - -0.333
+     - -0.218
+   * - Register outputs
+     - clock-to-out, longest
+     - at most 21.780
+     - 1.089
+     - 0.655
+     - 0.405
+   * - Register outputs
+     - clock-to-out, shortest
+     - at least 0.050
+     - 0.622
+     - 0.379
+     - 0.248
+
+The worst port of each group is ``res_ready`` for the sample inputs at every
+corner, ``res_valid`` (longest) and ``res_lag[4]`` (shortest) for the
+results, ``reg_req`` and ``reg_addr[3]`` (``reg_addr[6]`` at fast) for the
+register inputs, and ``reg_rdata[12]`` and ``reg_rdata[30]`` for the register
+outputs. The limits of the views listed above for R13 still hold.

@@ -8,9 +8,11 @@ The picture is the routed block of run R27 (`flow/image.tcl`): the correlator ar
 
 ## Status
 
-**SIGNOFF PASS; the own trunk check fails.** Run R27 built commit c23f673 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`); its sign-off ran again at 34e9847, which only takes the slack row off `signoff/pending`, with every flow stage up to date (runs/r27_clean_build.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures, `--record`). The release run (`signoff run signoff/hoodoo_corr.toml --release` in the same checkout at 183aa8d, which adds the figures that R27 recorded in `runs/signoff.csv`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; `make views` and `make views-check` pass on the same database. The route stage ends with the repair on the routed wires (`flow/route_eco.tcl`, on by default): it sized five cells on the extracted wires, routed their 15 nets again and took setup at slow from -0.251 to +0.009 ns. Of the own checks, the trunk check fails (332 of 1,912 trunk nets, up to 36.15 um beyond pin access); the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. The trunk item, with its best figure and cause, is listed under Open items and in `signoff/pending`. CI (`bash .ci/run`) passed on 3b9d26f (local run with an empty HOME, about 13 minutes); the commit after it changes only this line.
+**SIGNOFF PASS; the own trunk check fails.** Run R27 built commit c23f673 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`); its sign-off ran again at 34e9847, which only takes the slack row off `signoff/pending`, with every flow stage up to date (runs/r27_clean_build.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures, `--record`). The release run (`signoff run signoff/hoodoo_corr.toml --release` in the same checkout at 183aa8d, which adds the figures that R27 recorded in `runs/signoff.csv`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; `make views` and `make views-check` pass on the same database. The route stage ends with the repair on the routed wires (`flow/route_eco.tcl`, on by default): it sized five cells on the extracted wires, routed their 15 nets again and took setup at slow from -0.251 to +0.009 ns. Of the own checks, the trunk check fails (332 of 1,912 trunk nets, up to 36.15 um beyond pin access); the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. The trunk item, with its best figure and cause, is listed under Open items. CI (`bash .ci/run`) passed on 4724ec2 (local run with an empty HOME, about 14 minutes).
 
-Release 1.1 is commit 183aa8d with run R27 (flow files of c23f673; the commits after it change only documents and run records). Release 1.0 (commit beb7cb8, run R14, SIGNOFF OPEN with slack open) is superseded.
+The head's flow routes the clock trunk first, in a session of its own, on Metal4 and Metal5 (`flow/trunk_route.tcl`, from 68c3528). It has not yet completed a build: run R28 was stopped in the block's route, and run R29 stopped at the end of the route stage with unrouted clock nets (runs/r28_trunk_first.rst, runs/r29_trunk_session.rst). On a scratch route of R27's global route the trunk check passes with 0 of 1,912 nets failing. Until such a build passes, R27 (flow of c23f673) is the closing database, and the trunk row stays in `signoff/pending`.
+
+Release 1.1 is commit 183aa8d with run R27 (flow files of c23f673). The commits after it up to b2e554a change only documents and run records; 68c3528 and later add the trunk route to the flow, and e0024fc adds `make port-figures`. Release 1.0 (commit beb7cb8, run R14, SIGNOFF OPEN with slack open) is superseded.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -35,13 +37,13 @@ Release 1.1 is commit 183aa8d with run R27 (flow files of c23f673; the commits a
 | Electromigration | DC limits of the technology LEF | `check-em` PASS, worst ratio 0.381 | R27, c23f673 |
 | Coverage | 90% of lines and branches | 99.74% of lines, 99.71% of branches | R27, c23f673 |
 | Mutants | sign-off bars (26 of 30, 14 of 20) | 27 of 30 and 15 of 20 in control logic caught | R27, c23f673 |
-| Hand-off views | built and read back | `make views` and `make views-check` PASS on the R27 database (69,388 instances, 223 ports, die-sized GDS and LEF); `make views-check-fault` fails as it must on a cut Liberty and a missing pin; port timing of run R14 in runs/views_r13.rst | R27, 34e9847 |
+| Hand-off views | built and read back | `make views` and `make views-check` PASS on the R27 database (69,388 instances, 223 ports, die-sized GDS and LEF); `make views-check-fault` fails as it must on a cut Liberty and a missing pin; port timing of run R27 within every budget (runs/views_r13.rst) | R27, 183aa8d |
 
 Every figure in the table comes from run R27's sign-off and own checks at 34e9847, whose flow files equal c23f673's; the bench, coverage, mutant and gate simulation rows rest on the testbench of f99b240. Setup at slow in func and hold at fast are thin (+9 ps and +13 ps). The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Open items
 
-- Trunk check: 332 of 1,912 trunk nets fail in R27, as in R26 (R14: 428 of 1,858), with pieces up to 36.15 um beyond pin access. The failures are short Metal2 and Metal3 runs where the detailed router joins a trunk net's pins without reaching Metal4. The clock layer range (`set_routing_layers -clock Metal4-Metal5`) binds only the global route: the detailed router takes one layer range for every net, and where both pins lie within a few global routing cells (7.2 um) it may leave the guides (run R24: a 21 um Metal3 run between a delay cell and a clock gate 14 um apart, with Metal3 guides only over the two pin cells). The nets between abutting delay cells of a balancing chain run on Metal3 between the two cells. Routing the trunk nets by script before the detailed route, or a rule that makes Metal2 and Metal3 costly for them, has not been tried.
+- Trunk check: 332 of 1,912 trunk nets fail in R27, as in R26 (R14: 428 of 1,858), with pieces up to 36.15 um beyond pin access. The failures are short Metal2 and Metal3 runs where the detailed router joins a trunk net's pins without reaching Metal4: the clock layer range (`set_routing_layers -clock Metal4-Metal5`) binds only the global route, and the detailed router takes one layer range for every net. Of the 332, 157 reach at most 4 um beyond a cell; abutting delay cells of a balancing chain are joined on Metal3. The head's flow routes the trunk nets first and alone with the range set to Metal4-Metal5 (`flow/trunk_route.tcl`), so that each pin is reached by a via stack inside its cell. That route is clean (0 markers, 32 diodes for 22 antenna violations), and on a scratch route of R27's global route the trunk check then passes. In the route stage, a second `detailed_route` in the session of the trunk route ran 23 times slower (R28), and with the trunk wires FIXED the route after the antenna repair left 11 clock nets without wires (R29). The trunk is now routed in a session of its own and copied in with ROUTED wires; that flow has not yet completed a build.
 - The south half of the H-tree is still the regular grid. The balance on global-route parasitics meets the skew bar, but with more delay cells and trunk nets than a tree built from the bank layout would need (review CR-1).
 - The lane 0 Q add still leaves the detailed route at -0.251 ns at slow (TNS -3.447 ns) where global routing read -0.02 ns, and only the route-stage sizing closes it; its adder cells (exclusive-or, nand3) have a single size in the library, so little sizing room is left on that path.
 
@@ -50,6 +52,7 @@ Known weaknesses:
 - The trunk check measures the width and the layers, not the 0.42 um spacing of the rule.
 - The route-stage repair sizes cells only. It cannot buffer a long net or split a load, and it routes its changed nets in the route stage's session; a repair that needs new buffers for setup or slew would have to decide without parasitics on the new nets, which made the block worse in runs R15 and R25.
 - The flow's corners are slow and fast; typical is judged by sign-off only.
+- The detailed router behaves differently in its second and later runs of one session: after a trunk route it ran 23 times slower, and with FIXED wires in the block it left nets unrouted after the antenna repair (runs R28 and R29). The causes inside the router were not found; the trunk route now runs in a session of its own.
 - The EM limits of the technology LEF are stated for 105 C, and the slow corner is at 125 C (integration notes, Electromigration).
 - The Liberty views carry no derates or uncertainty, and each clock-to-output arc has one table from the latest path, so output hold at the top is optimistic (runs/views_r13.rst).
 - The bench relays `rst_core_n`, `rst_reg_n` and `test_mode` through module-level processes, because the gate simulator never evaluated again a netlist gate driven only from class tasks.
@@ -65,6 +68,7 @@ Known weaknesses:
 | SPEF per corner, capacitance scaled as sign-off scales it | `make views` | build/views/hoodoo_corr_CORNER.spef |
 | SDC of the func and shift modes, without driving cells | `make views` | build/views/hoodoo_corr_MODE.sdc |
 | Read-back of every view | `make views-check`, `make views-check-fault` | build/views_check |
+| Port, reset and scan slacks, port registers and clock pin loads of the integration notes | `make port-figures`, `make port-figures-fault` | build/port_figures |
 | Graded Liberty and grade SDC block | `make grade` | build/grade |
 | North-edge pin order, supplies, clocks, resets, EM | | `doc/integration.rst` |
 | Run records and sign-off figures | | `runs/`, `runs/signoff.csv` |
@@ -92,6 +96,7 @@ It runs `make ci`: the grade script and its fault case (`make grade-fault`), `si
 | `make eco`, `make gds USE_ECO=1` | the older separate ECO stage, which routes every net again (off by default; not run since run R13F) |
 | `make signoff` | GDS, then `signoff run signoff/hoodoo_corr.toml` and every own check (`scripts/signoff.sh`) |
 | `make views`, `make views-check` | the hand-off views and their read-back |
+| `make port-figures` | the port timing figures of the integration notes, one mode and corner a session, from the routed block and the views |
 | `make picture-routed` | the routed picture |
 | `make ci` | the CI sequence |
 
