@@ -353,3 +353,14 @@ stood before their first commit (c440b7a).
      - 0 router markers; no database written
      - as R27
      - r29_trunk_session.rst
+   * - R30
+     - 5d24a22 in R29's folder (route stage onward)
+     - 40
+     - GDS; trunk check failed (290 of 1,912)
+     - -0.02 at global route; -0.107 before and +0.104 after the route-stage sizing
+     - -0.02 at global route, 0 after the sizing
+     - +0.15 at global route, +0.027 after the sizing (fast)
+     - 0
+     - 0 router markers
+     - as R27, with 103 more diodes
+     - r30_trunk_routed.rst

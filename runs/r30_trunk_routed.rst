@@ -1,0 +1,74 @@
+===========================================
+R30 Trunk routed first, copied as ROUTED
+===========================================
+
+Commit 5d24a22, in R29's clone and build folder: ``git pull`` from 4724ec2
+to 5d24a22, then ``make signoff`` at eight threads. The stages up to the
+global route were up to date (their inputs are the same at both commits, and
+R29 built them from an empty folder); the route stage and the later ones ran
+again.
+
+Change
+------
+
+After run R29 (runs/r29_trunk_session.rst) the trunk wires are copied into
+the route stage's block as ROUTED instead of FIXED, so that every
+``detailed_route`` of the session sees no fixed net.
+
+Route stage
+-----------
+
+::
+
+   trunk route: 32 diodes and 1912 trunk wires (47516 paths) copied
+   Took 552 seconds: source flow/trunk_route.tcl
+   block route markers 28,897, 9,172, 7,294, 440, 1, 0 (1,375 s)
+   antenna rounds: 70 violations, 93 diodes; 8 violations, 10 diodes; 0 markers after each
+   eco: before slow setup WNS -0.107 ns, TNS -0.731 ns, hold WNS 0.087 ns
+   eco: before fast setup WNS 1.848 ns, TNS 0.000 ns, hold WNS -0.005 ns
+   eco: pass 1, 6 cells sized, 0 of them put back
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: after_1 slow setup WNS 0.104 ns, TNS 0.000 ns, hold WNS 0.087 ns
+   eco: after_1 fast setup WNS 1.848 ns, TNS 0.000 ns, hold WNS 0.027 ns
+
+Every net was routed and the stage wrote its database (1 h 2 min). The
+finish stage took 3 min 11 s.
+
+Trunk check
+-----------
+
+``scripts/check_trunk.tcl`` on ``6_final.odb``:
+
+::
+
+   wire on Metal2               2574.7 um
+   wire on Metal3               6946.7 um
+   wire on Metal4               63441.7 um
+   wire on Metal5               93571.9 um
+   nets with violations         290
+   trunk: FAIL, 290 of 1912 trunk nets break the trunk rule
+
+The block's route ripped up the ROUTED trunk wires and routed them again with
+the full layer range. On a scratch database, the first three iterations of
+the block's route left the trunk as the trunk route had made it (check PASS,
+0 of 1,912), so the rip-up came in the later iterations, the antenna rounds
+or the sizing passes, which were not separated.
+
+==========================================  ===========  ===========
+Figure                                      R27          R30
+==========================================  ===========  ===========
+Trunk nets failing                          332          290
+Median piece beyond a cell                  4.4 um       14.5 um
+Longest piece beyond a cell                 36.15 um     249.21 um
+Failing H-tree nets (``clk_core_h*_net``)   102          81
+Slow setup before the route-stage sizing    -0.251 ns    -0.107 ns
+Slow setup after the route-stage sizing     +0.009 ns    +0.104 ns
+Fast hold after the route-stage sizing      +0.013 ns    +0.027 ns
+==========================================  ===========  ===========
+
+With FIXED wires (R29) the trunk stays whole but a later route of the same
+session leaves nets unrouted; with ROUTED wires (R30) every net is routed but
+the trunk is routed again with Metal2 and Metal3 pieces that are longer than
+R27's. Neither passes. Keeping the wires FIXED and running each later
+``detailed_route`` (antenna rounds, sizing passes) in a session of its own,
+or turning the wires to ROUTED only after the block's route, was not tried.
