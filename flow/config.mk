@@ -145,10 +145,14 @@ export GRT_ANTENNA_RATIO_MARGIN = 20
 export GRT_SETUP_SLACK_MARGIN = 0.25
 export GRT_HOLD_SLACK_MARGIN = 0.15
 export DETAILED_ROUTE_END_ITERATION = 30
-# The trunk nets are routed first, alone, on Metal4 and Metal5, and fixed
-# before the route of the block (flow/trunk_route.tcl), since the detailed
-# router takes one layer range for every net
+# Route the trunk nets first, alone, on Metal4 and Metal5 (flow/trunk_route.tcl)
+# Off by default: with the trunk copied as ROUTED, the block's route routed
+# it again and left 343 opens (run R30); with FIXED wires, a later route of
+# the session left clock nets unrouted (run R29). TRUNK_ROUTE=1 turns it on.
+TRUNK_ROUTE ?= 0
+ifeq ($(TRUNK_ROUTE),1)
 export PRE_DETAIL_ROUTE_TCL = flow/trunk_route.tcl
+endif
 export TRUNK_NDR_TCL = build/grade/trunk_ndr.tcl
 export OR_SEED = 7
 

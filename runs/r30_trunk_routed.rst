@@ -31,7 +31,7 @@ Route stage
    eco: after_1 slow setup WNS 0.104 ns, TNS 0.000 ns, hold WNS 0.087 ns
    eco: after_1 fast setup WNS 1.848 ns, TNS 0.000 ns, hold WNS 0.027 ns
 
-Every net was routed and the stage wrote its database (1 h 2 min). The
+Every net had wires and the stage wrote its database (1 h 2 min). The
 finish stage took 3 min 11 s.
 
 Trunk check
@@ -66,9 +66,25 @@ Slow setup after the route-stage sizing     +0.009 ns    +0.104 ns
 Fast hold after the route-stage sizing      +0.013 ns    +0.027 ns
 ==========================================  ===========  ===========
 
+Sign-off LVS then failed on the same block:
+
+::
+
+   FAIL  lvs          10 of 11 items passed, 578 s
+           fail opens: 343 opens: clk_core_hwnwse_net is in 3 pieces, the smallest with clk_core_hwnwse/X (463.92, 958.23), clk_core_henwsw_net is in 3 pieces, the smallest with ANTENNA_124/A (1381.20, 1064.07), ...
+
+The nets named are trunk nets: where the block's route ripped up part of a
+copied ROUTED wire, it left pieces that no longer join, while the router and
+``design_is_routed`` counted the nets as routed. The R30 database is
+therefore not usable.
+
 With FIXED wires (R29) the trunk stays whole but a later route of the same
 session leaves nets unrouted; with ROUTED wires (R30) every net is routed but
 the trunk is routed again with Metal2 and Metal3 pieces that are longer than
-R27's. Neither passes. Keeping the wires FIXED and running each later
+R27's, and some trunk nets are left open. Neither passes. Keeping the wires FIXED and running each later
 ``detailed_route`` (antenna rounds, sizing passes) in a session of its own,
 or turning the wires to ROUTED only after the block's route, was not tried.
+
+After this run the trunk route is off by default (``TRUNK_ROUTE ?= 0`` in
+``flow/config.mk``), so that the default flow is R27's again; the route
+stage's input key at that commit equals R27's.

@@ -356,7 +356,7 @@ stood before their first commit (c440b7a).
    * - R30
      - 5d24a22 in R29's folder (route stage onward)
      - 40
-     - GDS; trunk check failed (290 of 1,912)
+     - GDS; trunk check failed (290 of 1,912), sign-off LVS 343 opens
      - -0.02 at global route; -0.107 before and +0.104 after the route-stage sizing
      - -0.02 at global route, 0 after the sizing
      - +0.15 at global route, +0.027 after the sizing (fast)

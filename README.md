@@ -10,9 +10,9 @@ The picture is the routed block of run R27 (`flow/image.tcl`): the correlator ar
 
 **SIGNOFF PASS; the own trunk check fails.** Run R27 built commit c23f673 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`); its sign-off ran again at 34e9847, which only takes the slack row off `signoff/pending`, with every flow stage up to date (runs/r27_clean_build.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures, `--record`). The release run (`signoff run signoff/hoodoo_corr.toml --release` in the same checkout at 183aa8d, which adds the figures that R27 recorded in `runs/signoff.csv`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; `make views` and `make views-check` pass on the same database. The route stage ends with the repair on the routed wires (`flow/route_eco.tcl`, on by default): it sized five cells on the extracted wires, routed their 15 nets again and took setup at slow from -0.251 to +0.009 ns. Of the own checks, the trunk check fails (332 of 1,912 trunk nets, up to 36.15 um beyond pin access); the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. The trunk item, with its best figure and cause, is listed under Open items. CI (`bash .ci/run`) passed on 4724ec2 (local run with an empty HOME, about 14 minutes).
 
-The head's flow routes the clock trunk first, in a session of its own, on Metal4 and Metal5 (`flow/trunk_route.tcl`, from 68c3528). It has not yet given a passing trunk check on a finished block: run R28 was stopped in the block's route, run R29 (trunk wires FIXED) stopped at the end of the route stage with unrouted clock nets, and run R30 (5d24a22, trunk wires ROUTED) built the block to GDS with 290 of 1,912 trunk nets failing, because the block's route routed the trunk again (runs/r28_trunk_first.rst, runs/r29_trunk_session.rst, runs/r30_trunk_routed.rst). On a scratch route of R27's global route, with the trunk routed first and FIXED, the trunk check passes with 0 of 1,912 nets failing. R27 (flow of c23f673) stays the closing database, and the trunk row stays in `signoff/pending`.
+The flow can route the clock trunk first, in a session of its own, on Metal4 and Metal5 (`flow/trunk_route.tcl`, `make route TRUNK_ROUTE=1`). It is off by default, so the default flow of the head is R27's: the route stage's input key at the head equals R27's. It has not yet given a passing trunk check on a finished block: run R28 was stopped in the block's route, run R29 (trunk wires FIXED) stopped at the end of the route stage with unrouted clock nets, and run R30 (5d24a22, trunk wires ROUTED) built the block to GDS with 290 of 1,912 trunk nets failing, because the block's route routed the trunk again, and with 343 opens at sign-off LVS, where it left pieces of copied trunk wires unjoined (runs/r28_trunk_first.rst, runs/r29_trunk_session.rst, runs/r30_trunk_routed.rst). On a scratch route of R27's global route, with the trunk routed first and FIXED, the trunk check passes with 0 of 1,912 nets failing. R27 (flow of c23f673) stays the closing database, and the trunk row stays in `signoff/pending`.
 
-Release 1.1 is commit 183aa8d with run R27 (flow files of c23f673). The commits after it up to b2e554a change only documents and run records; 68c3528 and later add the trunk route to the flow, and e0024fc adds `make port-figures`. Release 1.0 (commit beb7cb8, run R14, SIGNOFF OPEN with slack open) is superseded.
+Release 1.1 is commit 183aa8d with run R27 (flow files of c23f673). The commits after it change documents and run records, add `make port-figures` (e0024fc) and the trunk route, which is off by default; the default flow's stage inputs equal R27's. Release 1.0 (commit beb7cb8, run R14, SIGNOFF OPEN with slack open) is superseded.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Every figure in the table comes from run R27's sign-off and own checks at 34e984
 
 ## Open items
 
-- Trunk check: 332 of 1,912 trunk nets fail in R27, as in R26 (R14: 428 of 1,858), with pieces up to 36.15 um beyond pin access. The failures are short Metal2 and Metal3 runs where the detailed router joins a trunk net's pins without reaching Metal4: the clock layer range (`set_routing_layers -clock Metal4-Metal5`) binds only the global route, and the detailed router takes one layer range for every net. Of the 332, 157 reach at most 4 um beyond a cell; abutting delay cells of a balancing chain are joined on Metal3. The head's flow routes the trunk nets first and alone with the range set to Metal4-Metal5 (`flow/trunk_route.tcl`), so that each pin is reached by a via stack inside its cell. That route is clean (0 markers, 32 diodes for 22 antenna violations), and on a scratch route of R27's global route the trunk check then passes. In the route stage, a second `detailed_route` in the session of the trunk route ran 23 times slower (R28), and with the trunk wires FIXED the route after the antenna repair left 11 clock nets without wires (R29). The trunk is now routed in a session of its own and copied in with ROUTED wires; built to GDS in R30, that flow left 290 trunk nets failing, with pieces up to 249 um, because the block's route ripped the trunk up and routed it again. Keeping the trunk FIXED and running each later `detailed_route` of the route stage in a session of its own has not been tried.
+- Trunk check: 332 of 1,912 trunk nets fail in R27, as in R26 (R14: 428 of 1,858), with pieces up to 36.15 um beyond pin access. The failures are short Metal2 and Metal3 runs where the detailed router joins a trunk net's pins without reaching Metal4: the clock layer range (`set_routing_layers -clock Metal4-Metal5`) binds only the global route, and the detailed router takes one layer range for every net. Of the 332, 157 reach at most 4 um beyond a cell; abutting delay cells of a balancing chain are joined on Metal3. The head's flow routes the trunk nets first and alone with the range set to Metal4-Metal5 (`flow/trunk_route.tcl`), so that each pin is reached by a via stack inside its cell. That route is clean (0 markers, 32 diodes for 22 antenna violations), and on a scratch route of R27's global route the trunk check then passes. In the route stage, a second `detailed_route` in the session of the trunk route ran 23 times slower (R28), and with the trunk wires FIXED the route after the antenna repair left 11 clock nets without wires (R29). The trunk is now routed in a session of its own and copied in with ROUTED wires; built to GDS in R30, that flow left 290 trunk nets failing, with pieces up to 249 um, because the block's route ripped the trunk up and routed it again, and sign-off LVS found 343 opens on such nets. The trunk route is therefore off by default (`TRUNK_ROUTE=1` turns it on). Keeping the trunk FIXED and running each later `detailed_route` of the route stage in a session of its own has not been tried.
 - The south half of the H-tree is still the regular grid. The balance on global-route parasitics meets the skew bar, but with more delay cells and trunk nets than a tree built from the bank layout would need (review CR-1).
 - The lane 0 Q add still leaves the detailed route at -0.251 ns at slow (TNS -3.447 ns) where global routing read -0.02 ns, and only the route-stage sizing closes it; its adder cells (exclusive-or, nand3) have a single size in the library, so little sizing room is left on that path.
 
@@ -93,6 +93,7 @@ It runs `make ci`: the grade script and its fault case (`make grade-fault`), `si
 | `make synth`, `make floorplan`, `make place` | the flow stages in build/flow; a stage runs again only when its inputs' content changes |
 | `make cts`, `make global_route`, `make route`, `make gds` | clock tree, global route with the balance and repair of `flow/grt_repair.tcl`, detailed route with the repair on the routed wires (`flow/route_eco.tcl`), fill, final reports and GDS |
 | `make route ROUTE_REPAIR=0` | the route stage without its repair |
+| `make route TRUNK_ROUTE=1` | the route stage with the trunk routed first (`flow/trunk_route.tcl`; open, see Open items) |
 | `make eco`, `make gds USE_ECO=1` | the older separate ECO stage, which routes every net again (off by default; not run since run R13F) |
 | `make signoff` | GDS, then `signoff run signoff/hoodoo_corr.toml` and every own check (`scripts/signoff.sh`) |
 | `make views`, `make views-check` | the hand-off views and their read-back |
