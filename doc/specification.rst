@@ -508,12 +508,16 @@ The layer range binds the global route only. The detailed router takes one
 layer range for every net, and where pins of a trunk net lie within a few
 global routing cells (7.2 um) it joins them on Metal2 or Metal3 (run R27: 332
 of 1,912 trunk nets, up to 36 um beyond a cell, among them abutting delay
-cells joined on Metal3). The trunk nets are therefore detail-routed first and
-alone, in a session of their own on the global route database, with the range
-set to Metal4 and Metal5, so that each Metal1 pin is reached by a via stack
-inside its cell. Their antenna violations are repaired in the same route, with
-diodes beside the gates. The diodes and trunk wires are then copied into the
-route stage's block, and the route of the block starts with them in place.
+cells joined on Metal3). With ``TRUNK_ROUTE=1`` the trunk nets are
+detail-routed first and alone, in a session of their own on the global route
+database, with the range set to Metal4 and Metal5, so that each Metal1 pin is
+reached by a via stack inside its cell. Their antenna violations are repaired
+in the same route, with diodes beside the gates. The diodes and trunk wires
+are then copied into the route stage's block, and the route of the block
+starts with them in place. This does not yet give a clean block: copied as
+FIXED, the trunk stays whole but a later route of the stage leaves clock nets
+unrouted (run R29); copied as ROUTED, the block's route routes the trunk again
+and leaves opens (run R30). The trunk route is therefore off by default.
 
 ``clk_reg`` has a small tree near the west edge, built by the tree builder
 alone.

@@ -43,7 +43,7 @@ Every figure in the table comes from run R27's sign-off and own checks at 34e984
 
 ## Open items
 
-- Trunk check: 332 of 1,912 trunk nets fail in R27, as in R26 (R14: 428 of 1,858), with pieces up to 36.15 um beyond pin access. The failures are short Metal2 and Metal3 runs where the detailed router joins a trunk net's pins without reaching Metal4: the clock layer range (`set_routing_layers -clock Metal4-Metal5`) binds only the global route, and the detailed router takes one layer range for every net. Of the 332, 157 reach at most 4 um beyond a cell; abutting delay cells of a balancing chain are joined on Metal3. The head's flow routes the trunk nets first and alone with the range set to Metal4-Metal5 (`flow/trunk_route.tcl`), so that each pin is reached by a via stack inside its cell. That route is clean (0 markers, 32 diodes for 22 antenna violations), and on a scratch route of R27's global route the trunk check then passes. In the route stage, a second `detailed_route` in the session of the trunk route ran 23 times slower (R28), and with the trunk wires FIXED the route after the antenna repair left 11 clock nets without wires (R29). The trunk is now routed in a session of its own and copied in with ROUTED wires; built to GDS in R30, that flow left 290 trunk nets failing, with pieces up to 249 um, because the block's route ripped the trunk up and routed it again, and sign-off LVS found 343 opens on such nets. The trunk route is therefore off by default (`TRUNK_ROUTE=1` turns it on). Keeping the trunk FIXED and running each later `detailed_route` of the route stage in a session of its own has not been tried.
+- Trunk check: 332 of 1,912 trunk nets fail in R27, as in R26 (R14: 428 of 1,858), with pieces up to 36.15 um beyond pin access. The failures are short Metal2 and Metal3 runs where the detailed router joins a trunk net's pins without reaching Metal4: the clock layer range (`set_routing_layers -clock Metal4-Metal5`) binds only the global route, and the detailed router takes one layer range for every net. Of the 332, 157 reach at most 4 um beyond a cell; abutting delay cells of a balancing chain are joined on Metal3. The trunk route (`flow/trunk_route.tcl`, `TRUNK_ROUTE=1`) routes the trunk nets first and alone with the range set to Metal4-Metal5, so that each pin is reached by a via stack inside its cell. That route is clean (0 markers, 32 diodes for 22 antenna violations), and on a scratch route of R27's global route the trunk check then passes. In the route stage, a second `detailed_route` in the session of the trunk route ran 23 times slower (R28), and with the trunk wires FIXED the route after the antenna repair left 11 clock nets without wires (R29). The trunk is now routed in a session of its own and copied in with ROUTED wires; built to GDS in R30, that flow left 290 trunk nets failing, with pieces up to 249 um, because the block's route ripped the trunk up and routed it again, and sign-off LVS found 343 opens on such nets. The trunk route is therefore off by default (`TRUNK_ROUTE=1` turns it on). Keeping the trunk FIXED and running each later `detailed_route` of the route stage in a session of its own has not been tried.
 - The south half of the H-tree is still the regular grid. The balance on global-route parasitics meets the skew bar, but with more delay cells and trunk nets than a tree built from the bank layout would need (review CR-1).
 - The lane 0 Q add still leaves the detailed route at -0.251 ns at slow (TNS -3.447 ns) where global routing read -0.02 ns, and only the route-stage sizing closes it; its adder cells (exclusive-or, nand3) have a single size in the library, so little sizing room is left on that path.
 
