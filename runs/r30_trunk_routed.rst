@@ -73,10 +73,24 @@ Sign-off LVS then failed on the same block:
    FAIL  lvs          10 of 11 items passed, 578 s
            fail opens: 343 opens: clk_core_hwnwse_net is in 3 pieces, the smallest with clk_core_hwnwse/X (463.92, 958.23), clk_core_henwsw_net is in 3 pieces, the smallest with ANTENNA_124/A (1381.20, 1064.07), ...
 
-The nets named are trunk nets: where the block's route ripped up part of a
-copied ROUTED wire, it left pieces that no longer join, while the router and
-``design_is_routed`` counted the nets as routed. The R30 database is
-therefore not usable.
+The nets named are trunk nets and the clock nets below them: where the
+block's route ripped up part of a copied ROUTED wire, it left pieces that no
+longer join, while the router and ``design_is_routed`` counted the nets as
+routed. The sign-off routing and parasitics checks found the same 343 nets,
+with minimum-area markers on Metal4 (192) and Metal5 (398) and 8 Metal4
+spacing markers on clock nets:
+
+::
+
+   FAIL  parasitics   0 of 3 items passed, 90 s
+   PASS  slack        42 of 42 items passed, 93 s
+   PASS  clocks       16 of 16 items passed, 178 s
+   FAIL  routing      4 of 8 items passed, 378 s
+   FAIL  lvs          10 of 11 items passed, 578 s
+
+The R30 database is therefore not usable, and its sign-off was stopped
+during DRC, after the other checks had reported. (The slack and clocks
+passes rest on parasitics that miss those 343 nets.)
 
 With FIXED wires (R29) the trunk stays whole but a later route of the same
 session leaves nets unrouted; with ROUTED wires (R30) every net is routed but
