@@ -8,11 +8,11 @@ The picture is the routed block of run R27 (`flow/image.tcl`): the correlator ar
 
 ## Status
 
-**SIGNOFF PASS; the own trunk check fails.** Run R27 built commit c23f673 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`); its sign-off ran again at 34e9847, which only takes the slack row off `signoff/pending`, with every flow stage up to date (runs/r27_clean_build.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures, `--record`). The release run (`signoff run signoff/hoodoo_corr.toml --release` in the same checkout at 183aa8d, which adds the figures that R27 recorded in `runs/signoff.csv`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; `make views` and `make views-check` pass on the same database. The route stage ends with the repair on the routed wires (`flow/route_eco.tcl`, on by default): it sized five cells on the extracted wires, routed their 15 nets again and took setup at slow from -0.251 to +0.009 ns. Of the own checks, the trunk check fails (332 of 1,912 trunk nets, up to 36.15 um beyond pin access); the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. The trunk item, with its best figure and cause, is listed under Open items. CI (`bash .ci/run`) passed on 4724ec2 (local run with an empty HOME, about 14 minutes).
+**SIGNOFF PASS; the own trunk check fails.** Run R27 built commit c23f673 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`); its sign-off ran again at 34e9847, which only takes the slack row off `signoff/pending`, with every flow stage up to date (runs/r27_clean_build.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures, `--record`). The release run (`signoff run signoff/hoodoo_corr.toml --release` in the same checkout at 183aa8d, which adds the figures that R27 recorded in `runs/signoff.csv`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; `make views` and `make views-check` pass on the same database. The route stage ends with the repair on the routed wires (`flow/route_eco.tcl`, on by default): it sized five cells on the extracted wires, routed their 15 nets again and took setup at slow from -0.251 to +0.009 ns. Of the own checks, the trunk check fails (332 of 1,912 trunk nets, up to 36.15 um beyond pin access); the clock report with its 0.30 ns skew bar, the floorplan, scan shift, four-state and EM checks pass. The trunk item, with its best figure and cause, is listed under Open items. CI (`bash .ci/run`) passed on 17bf815 (local run with an empty HOME, about 20 minutes beside other runs); the commit after it changes only this file.
 
 The flow can route the clock trunk first, in a session of its own, on Metal4 and Metal5 (`flow/trunk_route.tcl`, `make route TRUNK_ROUTE=1`). It is off by default, so the default flow of the head is R27's: the route stage's input key at the head equals R27's. It has not yet given a passing trunk check on a finished block: run R28 was stopped in the block's route, run R29 (trunk wires FIXED) stopped at the end of the route stage with unrouted clock nets, and run R30 (5d24a22, trunk wires ROUTED) built the block to GDS with 290 of 1,912 trunk nets failing, because the block's route routed the trunk again, and with 343 opens at sign-off LVS, where it left pieces of copied trunk wires unjoined (runs/r28_trunk_first.rst, runs/r29_trunk_session.rst, runs/r30_trunk_routed.rst). On a scratch route of R27's global route, with the trunk routed first and FIXED, the trunk check passes with 0 of 1,912 nets failing. R27 (flow of c23f673) stays the closing database, and the trunk row stays in `signoff/pending`.
 
-Release 1.1 is commit 183aa8d with run R27 (flow files of c23f673). The commits after it change documents and run records, add `make port-figures` (e0024fc) and the trunk route, which is off by default; the default flow's stage inputs equal R27's. Release 1.0 (commit beb7cb8, run R14, SIGNOFF OPEN with slack open) is superseded.
+Release 1.1 is commit 183aa8d with run R27 (flow files of c23f673). The commits after it change documents and run records, add `make port-figures` (e0024fc) and the trunk route, which is off by default; the default flow's files and settings are R27's, and the route stage's input key was checked equal to R27's. Release 1.0 (commit beb7cb8, run R14, SIGNOFF OPEN with slack open) is superseded.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
