@@ -146,12 +146,15 @@ export GRT_SETUP_SLACK_MARGIN = 0.25
 export GRT_HOLD_SLACK_MARGIN = 0.15
 export DETAILED_ROUTE_END_ITERATION = 30
 # Route the trunk nets first, alone, on Metal4 and Metal5 (flow/trunk_route.tcl)
-# Off by default: with the trunk copied as ROUTED, the block's route routed
-# it again and left 343 opens (run R30); with FIXED wires, a later route of
-# the session left clock nets unrouted (run R29). TRUNK_ROUTE=1 turns it on.
+# The block's route then goes around the FIXED trunk wires. Each antenna round
+# and repair pass after it runs in a session of its own (flow/route_round.tcl),
+# since with FIXED wires a second route in one session left clock nets
+# unrouted (run R29). TRUNK_ROUTE=0 routes the trunk with the block.
 TRUNK_ROUTE ?= 0
 ifeq ($(TRUNK_ROUTE),1)
 export PRE_DETAIL_ROUTE_TCL = flow/trunk_route.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export ROUTE_ROUND_TCL = flow/route_round.tcl
 endif
 export TRUNK_NDR_TCL = build/grade/trunk_ndr.tcl
 export OR_SEED = 7
@@ -167,7 +170,11 @@ export OR_SEED = 7
 # its own wiring back from a saved database.
 ROUTE_REPAIR ?= 1
 ifeq ($(ROUTE_REPAIR),1)
+ifeq ($(TRUNK_ROUTE),1)
+export ROUTE_ROUND_REPAIR = 1
+else
 export POST_DETAIL_ROUTE_TCL = flow/route_eco.tcl
+endif
 endif
 export ECO_TCL = flow/eco.tcl
 # Sizing on the extracted wires: slew to 10% under its limit, setup to 0.02 ns

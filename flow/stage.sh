@@ -200,6 +200,44 @@ case $stage in
     ;;
   detail_route)
     "${orfs[@]}" do-5_2_route
+
+    # Run the antenna rounds and repair passes in sessions of their own
+    rounds=$("${orfs[@]}" print-ROUTE_ROUND_TCL | sed 's/^ROUTE_ROUND_TCL: *//')
+    if [ -n "$rounds" ]; then
+      repair=$("${orfs[@]}" print-ROUTE_ROUND_REPAIR | sed 's/^ROUTE_ROUND_REPAIR: *//')
+      antenna_max=$("${orfs[@]}" print-MAX_REPAIR_ANTENNAS_ITER_DRT | sed 's/^[A-Z_]*: *//')
+      passes=$("${orfs[@]}" print-ECO_PASSES | sed 's/^ECO_PASSES: *//')
+      status=$build/objects/5_2_route_round.status
+      run_round() {
+        rm -f "$status"
+        echo "stage: route round $1"
+        ROUTE_ROUND=$2 ROUTE_ROUND_STATUS="$status" \
+          "${orfs[@]}" run RUN_SCRIPT="$rounds" RUN_LOG_NAME_STEM="5_2_route_$1"
+        if [ ! -f "$status" ]; then
+          echo "stage: route round $1 failed, see $build/logs/5_2_route_$1.log" >&2
+          exit 1
+        fi
+        round_status=$(cat "$status")
+      }
+      antenna_rounds() {
+        for round in $(seq 1 "$antenna_max"); do
+          run_round "${1}antenna_$round" antenna
+          if [ "$round_status" = clean ]; then
+            return
+          fi
+        done
+      }
+      antenna_rounds ""
+      if [ "$repair" = 1 ]; then
+        for pass in $(seq 1 "$passes"); do
+          run_round "eco_$pass" "eco_$pass"
+          if [ "$round_status" = clean ]; then
+            break
+          fi
+          antenna_rounds "eco_${pass}_"
+        done
+      fi
+    fi
     ;;
   eco)
     eco=$("${orfs[@]}" print-ECO_TCL | sed 's/^ECO_TCL: //')

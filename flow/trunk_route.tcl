@@ -7,9 +7,12 @@
 # reached by a via stack inside its cell. That route runs in an openroad
 # session of its own on the global route database, since a second
 # detailed_route in one session took 23 times as long (run R28). Its diodes
-# and trunk wires are then copied into the route stage's block. The wires stay
-# ROUTED: with FIXED wires in the block, the detailed route after the antenna
-# repair in the same session left clock nets without wires (run R29).
+# and trunk wires are then copied into the route stage's block, and the wires
+# are marked FIXED, so that the block's route goes around them. Copied as
+# ROUTED, they were routed again by the block's route (run R30). Every later
+# route of the stage runs in a session of its own (flow/route_round.tcl),
+# because with FIXED wires a second detailed_route in one session left clock
+# nets without wires (run R29).
 
 namespace eval trunk_route {}
 
@@ -145,7 +148,7 @@ proc trunk_route::shapes {wire} {
   return [lsort $shapes]
 }
 
-# Copy a net's wire from another database
+# Copy a net's wire from another database, as FIXED
 # The wire is decoded op by op and encoded into the net with the layers, vias,
 # rules and terminals of this block, found by name. Patch offsets come from
 # the wire's own data (opcode 14, four offsets after it), since the decoder
@@ -213,7 +216,7 @@ proc trunk_route::copy_wire {source net} {
     }
   }
 
-  # Encode; a path takes the rule that the decoder gives right after it
+  # Encode as FIXED; a path takes the rule that the decoder gives right after it
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     set wire [odb::dbWire_create $net]
@@ -232,16 +235,16 @@ proc trunk_route::copy_wire {source net} {
     }
     switch -- [lindex $op 0] {
       path {
-        $encoder newPath [lindex $op 1] ROUTED {*}$rule
+        $encoder newPath [lindex $op 1] FIXED {*}$rule
       }
       junction {
-        $encoder newPath [dict get $junctions [lindex $op 1]] ROUTED {*}$rule
+        $encoder newPath [dict get $junctions [lindex $op 1]] FIXED {*}$rule
       }
       short {
-        $encoder newPathShort [dict get $junctions [lindex $op 1]] [lindex $op 2] ROUTED {*}$rule
+        $encoder newPathShort [dict get $junctions [lindex $op 1]] [lindex $op 2] FIXED {*}$rule
       }
       vwire {
-        $encoder newPathVirtualWire [dict get $junctions [lindex $op 1]] [lindex $op 2] ROUTED {*}$rule
+        $encoder newPathVirtualWire [dict get $junctions [lindex $op 1]] [lindex $op 2] FIXED {*}$rule
       }
       rule {
         utl::error FLW 944 "trunk route: [$net getName]: a rule without its path"
@@ -282,7 +285,7 @@ proc trunk_route::copy_wire {source net} {
     if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
                       $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
       incr paths
-      if {[$decoder getWireType] ne "ROUTED"} {
+      if {[$decoder getWireType] ne "FIXED"} {
         utl::error FLW 946 "trunk route: [$net getName]: a path is [$decoder getWireType] after the copy"
       }
     }
@@ -335,7 +338,7 @@ proc trunk_route::copy {routed_file} {
     incr paths [trunk_route::copy_wire [$routed_net getWire] $net]
   }
   odb::dbDatabase_destroy $routed_db
-  puts "trunk route: $added diodes and [llength $trunk] trunk wires ($paths paths) copied"
+  puts "trunk route: $added diodes and [llength $trunk] trunk wires ($paths paths) copied, FIXED"
 }
 
 # Route the trunk in a session of its own, then copy it here
