@@ -149,8 +149,9 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # The block's route then goes around the FIXED trunk wires. Each antenna round
 # and repair pass after it runs in a session of its own (flow/route_round.tcl),
 # since with FIXED wires a second route in one session left clock nets
-# unrouted (run R29). TRUNK_ROUTE=0 routes the trunk with the block.
-TRUNK_ROUTE ?= 0
+# unrouted (run R29). TRUNK_ROUTE=0 routes the trunk with the block, as in
+# run R27.
+TRUNK_ROUTE ?= 1
 ifeq ($(TRUNK_ROUTE),1)
 export PRE_DETAIL_ROUTE_TCL = flow/trunk_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
