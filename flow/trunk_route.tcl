@@ -279,6 +279,7 @@ proc trunk_route::copy_wire {source net} {
   if {[trunk_route::shapes $wire] ne [trunk_route::shapes $source]} {
     utl::error FLW 945 "trunk route: [$net getName]: the copied wire differs from the routed one"
   }
+  trunk_route::add_width_patches $wire
   set paths 0
   $decoder begin $wire
   while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
@@ -291,6 +292,40 @@ proc trunk_route::copy_wire {source net} {
     }
   }
   return $paths
+}
+
+# Add a patch over each wire segment that has the trunk rule's width
+# The detailed router reads a saved wire at its layer's default width and
+# ignores the rule (0.20 um for 0.40 um), so in the route sessions after the
+# copy it put wires of other nets 0.18 um from trunk wires, under the 0.21 um
+# spacing of Metal4 and Metal5 (11 places in run R31). It reads patches at
+# their full size. Each patch covers exactly the segment's own shape, so the
+# layout does not change.
+proc trunk_route::add_width_patches {wire} {
+  set boxes {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    set rule [$path cget -rule]
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {$rule ne "NULL" && ![$shape isVia]} {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder append $wire
+  foreach box $boxes {
+    lassign $box layer x_min y_min x_max y_max
+    $encoder newPath $layer FIXED
+    $encoder addPoint $x_min $y_min
+    $encoder addRect 0 0 [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]
+  }
+  $encoder end
+  return [llength $boxes]
 }
 
 # Copy the diodes and trunk wires of the trunk route into this block
