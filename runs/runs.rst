@@ -364,3 +364,14 @@ stood before their first commit (c440b7a).
      - 0 router markers
      - as R27, with 103 more diodes
      - r30_trunk_routed.rst
+   * - R31
+     - 7dbd495 from an empty folder
+     - 40
+     - GDS; sign-off stopped in DRC after routing failed (11 spacing markers)
+     - -0.02 at global route; -0.145 before the route-stage sizing, sign-off slack PASS
+     - -0.02 at global route, sign-off slack PASS
+     - +0.15 at global route, +0.016 before the sizing (fast)
+     - 0
+     - 0 router markers; 11 spacing markers at sign-off
+     - as R27 with other diodes (32 from the trunk route, 94 from the antenna rounds)
+     - r31_trunk_sessions.rst
