@@ -375,3 +375,14 @@ stood before their first commit (c440b7a).
      - 0 router markers; 11 spacing markers at sign-off
      - as R27 with other diodes (32 from the trunk route, 94 from the antenna rounds)
      - r31_trunk_sessions.rst
+   * - R33
+     - 3839634 from an empty folder (release 1.1's flow)
+     - 40
+     - release run; SIGNOFF PASS (30), trunk check failed (332 of 1,912)
+     - +0.009 (as R27)
+     - 0
+     - +0.013 (fast)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - as R27
+     - r33_release_rebuild.rst
