@@ -283,12 +283,12 @@ and R21), so the flow leaves the lane adders where the placer puts them.
      - The trunk rule and the trunk check walk through the delay cells, so
        their nets carry the rule and are checked. Run R13 had 1,803 trunk
        nets, and 146 of the 410 that failed the check were delay cell nets;
-       run R27 still joined abutting delay cells on Metal3. The trunk nets
-       are now routed first and alone on Metal4 and Metal5, so each pin is
-       reached by a via stack inside its cell. Open until a full build
-       passes the trunk check.
-     - Trunk check of run R13; trunk check of a scratch route of R27's
-       global route with the trunk routed first (0 of 1,912 failing)
+       run R27 still joined abutting delay cells on Metal3 (332 of 1,912
+       failing). The trunk nets are now routed first and alone on Metal4
+       and Metal5, so each pin is reached by a via stack inside its cell,
+       and the block is routed around them.
+     - Trunk check of runs R13 and R27; trunk check of run R32 (0 of 1,912
+       failing)
    * - CR-11
      - The port budgets do not show the clock insertion, which the new tree
        and the padding raise.

@@ -508,16 +508,25 @@ The layer range binds the global route only. The detailed router takes one
 layer range for every net, and where pins of a trunk net lie within a few
 global routing cells (7.2 um) it joins them on Metal2 or Metal3 (run R27: 332
 of 1,912 trunk nets, up to 36 um beyond a cell, among them abutting delay
-cells joined on Metal3). With ``TRUNK_ROUTE=1`` the trunk nets are
-detail-routed first and alone, in a session of their own on the global route
-database, with the range set to Metal4 and Metal5, so that each Metal1 pin is
-reached by a via stack inside its cell. Their antenna violations are repaired
-in the same route, with diodes beside the gates. The diodes and trunk wires
-are then copied into the route stage's block, and the route of the block
-starts with them in place. This does not yet give a clean block: copied as
-FIXED, the trunk stays whole but a later route of the stage leaves clock nets
-unrouted (run R29); copied as ROUTED, the block's route routes the trunk again
-and leaves opens (run R30). The trunk route is therefore off by default.
+cells joined on Metal3). The trunk nets are therefore detail-routed first and
+alone, in an openroad session of their own on the global route database,
+with the range set to Metal4 and Metal5, so that each Metal1 pin is reached
+by a via stack inside its cell (``flow/trunk_route.tcl``). Their antenna
+violations are repaired in the same route, with diodes beside the gates. The
+diodes and trunk wires are then copied into the route stage's block, with
+the wires FIXED, and the block is routed around them.
+
+Two properties of the detailed router shape the rest of the route stage. A
+second ``detailed_route`` in one session, with FIXED wires in the block, left
+clock nets without wires (run R29), so each antenna round and each repair
+pass after the block's route runs in a session of its own on the saved
+database (``flow/route_round.tcl``). Each round stops the stage if it leaves
+a net unrouted or changes a FIXED trunk path. Reading a saved wire, the
+router also takes each segment at its layer's default width and ignores the
+trunk rule on it, so every copied trunk segment carries a patch of exactly
+its own shape, which the router reads at its full 0.40 um (run R31, where
+the missing patches let 11 wires of other nets come 0.18 um from trunk
+wires). ``TRUNK_ROUTE=0`` routes the trunk with the block, as in run R27.
 
 ``clk_reg`` has a small tree near the west edge, built by the tree builder
 alone.

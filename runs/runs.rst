@@ -386,3 +386,14 @@ stood before their first commit (c440b7a).
      - 0 router markers, DRC 0, LVS clean
      - as R27
      - r33_release_rebuild.rst
+   * - R32
+     - 2b3cd60 from an empty folder
+     - 40
+     - GDS, SIGNOFF PASS (29) and every own check, trunk check 0 of 1,912
+     - +0.003 (sign-off, slow, func)
+     - 0
+     - +0.018 (fast)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 1,198,861 cells, 819,622 macros
+     - r32_trunk_closed.rst

@@ -325,3 +325,79 @@ corner, ``res_valid`` (longest) and ``res_lag[4]`` (shortest) for the
 results, ``reg_req`` and ``reg_addr[3]`` (``reg_addr[6]`` at fast) for the
 register inputs, and ``reg_rdata[12]`` and ``reg_rdata[30]`` for the register
 outputs. The limits of the views listed above for R13 still hold.
+
+Views of run R32
+----------------
+
+``make views`` and ``make views-check`` ran in run R32's checkout (commit
+2b3cd60) on its routed block, which passes sign-off and the trunk check.
+Every view read back: 69,354 netlist instances of 54 masters, 9 macros and
+223 ports; the abstract is 2439.360 x 1534.680 um with 126 north, 79 west
+and 18 east signal pins; the GDS places 723,595 instances of 73 cells. The
+port timing stays within every budget. Referred to the mean register clock
+arrival without derates (2.383, 1.525 and 1.052 ns on ``clk_core`` and
+0.579, 0.384 and 0.277 ns on ``clk_reg`` at slow, typical and fast), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Budget
+     - Slow
+     - Typical
+     - Fast
+   * - Sample inputs and ``res_ready``
+     - setup
+     - at most 4.153
+     - 3.143
+     - 1.909
+     - 1.212
+   * - Sample inputs and ``res_ready``
+     - hold
+     - at most -0.050
+     - -0.922
+     - -0.559
+     - -0.367
+   * - Result outputs
+     - clock-to-out, longest
+     - at most 3.753
+     - 1.588
+     - 0.927
+     - 0.560
+   * - Result outputs
+     - clock-to-out, shortest
+     - at least 0.050
+     - 0.742
+     - 0.443
+     - 0.282
+   * - Register inputs
+     - setup
+     - at most 21.780
+     - 2.768
+     - 1.662
+     - 1.062
+   * - Register inputs
+     - hold
+     - at most -0.050
+     - -0.561
+     - -0.340
+     - -0.220
+   * - Register outputs
+     - clock-to-out, longest
+     - at most 21.780
+     - 1.094
+     - 0.658
+     - 0.407
+   * - Register outputs
+     - clock-to-out, shortest
+     - at least 0.050
+     - 0.658
+     - 0.402
+     - 0.261
+
+The worst port of each group is ``res_ready`` for the sample inputs at every
+corner, ``res_valid`` (longest) and ``res_lag[4]`` (shortest) for the
+results, ``reg_req`` and ``reg_addr[6]`` for the register inputs, and
+``reg_rdata[12]`` and ``reg_rdata[30]`` (``reg_rdata[24]`` at fast) for the
+register outputs.
