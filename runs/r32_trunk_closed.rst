@@ -115,3 +115,23 @@ that the route-stage sizing closes in every run since R26. The trunk route
 took the skew among the ``clk_core`` registers from 0.263 to 0.240 ns at
 slow. Route stage and whole run took about as long as R27's (56 min against
 57 min for the route stage).
+
+Release run
+-----------
+
+In the same checkout, fast-forwarded to 363b31d (R32's figures in
+``runs/signoff.csv``, ``signoff/pending`` empty, documents; ``make gds``
+found every stage up to date):
+``signoff run signoff/hoodoo_corr.toml --release -j 8 --out
+build/signoff_release``:
+
+::
+
+   PASS  slack        42 of 42 items passed, 116 s
+   PASS  routing      6 of 6 items passed, 286 s
+   PASS  lvs          11 of 11 items passed, 534 s
+   PASS  drc          3 of 3 items passed, 570 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hoodoo_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This is release 2.0.
