@@ -634,18 +634,18 @@ the PDK's DC electromigration limits. Fill uses plain fill cells and no
 decoupling cells.
 
 The power was estimated at about 100 mW before any run. The sign-off power
-of run R13, taken at typical with the activity of the sustained workload, is
-118.2 mW, and the grid is judged against that figure. The clock network takes
+of run R32, taken at typical with the activity of the sustained workload, is
+118.6 mW (run R13: 118.2 mW), and the grid is judged against that figure. The clock network takes
 nearly half of it.
 
 =====================  ==========
-Group                  Run R13
+Group                  Run R32
 =====================  ==========
-Clock network          55.8 mW
+Clock network          56.2 mW
 Sequential cells       39.8 mW
-Combinational cells    17.5 mW
+Combinational cells    17.6 mW
 SRAM macros            5.0 mW
-Total                  118.2 mW
+Total                  118.6 mW
 =====================  ==========
 
 Leakage is 0.02 mW of the total. The activity comes from a simulation without
@@ -655,17 +655,17 @@ Grid sizing
 -----------
 
 ======================================  ==============  ==============
-Item                                    Plan            Run R13
+Item                                    Plan            Run R32
 ======================================  ==============  ==============
-Power at typical                        about 100 mW    118.2 mW
-Supply current at 1.2 V                 83 mA           98.5 mA
+Power at typical                        about 100 mW    118.6 mW
+Supply current at 1.2 V                 83 mA           98.8 mA
 Static drop budget, 3% of 1.2 V         36 mV           36 mV
-Allowed grid resistance per rail        about 0.43 ohm  about 0.37 ohm
-Worst static drop                                       5.42 mV
+Allowed grid resistance per rail        about 0.43 ohm  about 0.36 ohm
+Worst static drop                                       5.40 mV
 ======================================  ==============  ==============
 
-At 98.5 mA the 36 mV budget allows an effective resistance of about
-0.37 ohm per rail from the strap crossings to the cells. Each rail has 32
+At 98.8 mA the 36 mV budget allows an effective resistance of about
+0.36 ohm per rail from the strap crossings to the cells. Each rail has 32
 TopMetal1 stripes, 2.2 um wide and 75.6 um apart. A stripe is about 1,512 um
 long, which is 14.4 ohm end to end at 0.021 ohm per square, and it carries
 about 3.1 mA drawn along its length. Fed only at its two ends, it would drop
@@ -673,8 +673,8 @@ about 5.6 mV at its middle. Fed at the chip straps every 150 um, it drops
 less than 0.2 mV, so the TopMetal1 stripes take little of the budget and the
 drop lies in the Metal1 rails and the via stacks down to them.
 
-The sign-off IR check of run R13 found a worst drop of 5.42 mV on ``VSS``
-(0.45%) and 3.2 mV on ``VDD`` (0.27%), both at clock tree cells in the center
+The sign-off IR check of run R32 found a worst drop of 5.40 mV on ``VSS``
+(0.45%) and 3.12 mV on ``VDD`` (0.26%), both at clock tree cells in the center
 channel. That is an effective resistance of about 0.055 ohm, so the drop
 takes less than a sixth of the budget. The
 integration notes give the strap arrangement, the electromigration figures

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 R31 Trunk FIXED, later routes in sessions of their own
-=====================================================
+=======================================================
 
 Commit 7dbd495 from a clean clone and an empty build folder, ``make signoff``
 at eight threads. Sign-off was stopped during DRC, after the routing check
