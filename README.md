@@ -12,7 +12,7 @@ The picture is the routed block of run R32 (`flow/image.tcl`): the correlator ar
 
 The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad session of its own (`flow/trunk_route.tcl`), and copied into the route stage as FIXED wires, each segment with a patch of its own shape so that the detailed router reads it at the rule's width. The block is routed around it, and every later antenna round and sizing pass runs in a session of its own on the saved database (`flow/route_round.tcl`). Runs R28 to R31 record the steps to this form (runs/r28_trunk_first.rst to runs/r31_trunk_sessions.rst). `TRUNK_ROUTE=0` gives release 1.1's route stage, in which the trunk is routed with the block; run R33 rebuilt release 1.1's commit 3839634 from a clean clone and reproduced R27's figures exactly, with the trunk check failing on 332 of 1,912 nets (runs/r33_release_rebuild.rst).
 
-CI (`bash .ci/run`) passed on 4de8879 (local run with an empty HOME, 20 minutes beside the R32 run); the commits after it change documents and run records only.
+CI (`bash .ci/run`) passed on 9711e99 (local run with an empty HOME, 20 minutes); the commits after it change documents only.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
