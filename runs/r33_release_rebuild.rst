@@ -1,6 +1,6 @@
-=============================================
-R33 Release run of release 1.1 from a clone
-=============================================
+==================================================
+R33 Release run of release 1.1's flow from a clone
+==================================================
 
 Commit 3839634 (the head of main at the time, release 1.1's flow, trunk
 route off) from a clean clone and an empty build folder, eight threads:
@@ -36,5 +36,5 @@ FAIL with 332 of 1,912 trunk nets, so ``make signoff`` ended with an error.
 ``make views`` and ``make views-check`` passed, and the port figures
 (``build/port_figures/figures.txt``) equal R27's file line for line. The
 release run gave the same verdict and figures. Release 1.1's figures are
-therefore reproduced from a clean checkout of its commit, with the trunk
-check still failing.
+therefore reproduced from a clean checkout of a commit with its flow, with
+the trunk check still failing.

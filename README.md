@@ -10,7 +10,7 @@ The picture is the routed block of run R32 (`flow/image.tcl`): the correlator ar
 
 **Signed off: SIGNOFF PASS, and every own check passes, the trunk check included.** Run R32 built commit 2b3cd60 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r32_trunk_closed.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: trunk (0 of 1,912 trunk nets off Metal4 and Metal5), clock report with its 0.30 ns skew bar, floorplan, scan shift, four-state and EM. `make views`, `make views-check` and `make port-figures` pass on the same database. `signoff/pending` is empty. **Release 2.0 is commit 363b31d with run R32.** That commit adds R32's figures to `runs/signoff.csv` and empties `signoff/pending`; its flow files equal 2b3cd60's, and in R32's checkout, fast-forwarded to 363b31d, every flow stage was up to date. The release run there (`signoff run signoff/hoodoo_corr.toml --release`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18. Release 1.1 (commit 183aa8d, run R27) is superseded, since its trunk check fails.
 
-The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad session of its own (`flow/trunk_route.tcl`), and copied into the route stage as FIXED wires, each segment with a patch of its own shape so that the detailed router reads it at the rule's width. The block is routed around it, and every later antenna round and sizing pass runs in a session of its own on the saved database (`flow/route_round.tcl`). Runs R28 to R31 record the steps to this form (runs/r28_trunk_first.rst to runs/r31_trunk_sessions.rst). `TRUNK_ROUTE=0` gives release 1.1's route stage, in which the trunk is routed with the block; run R33 rebuilt release 1.1's commit 3839634 from a clean clone and reproduced R27's figures exactly, with the trunk check failing on 332 of 1,912 nets (runs/r33_release_rebuild.rst).
+The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad session of its own (`flow/trunk_route.tcl`), and copied into the route stage as FIXED wires, each segment with a patch of its own shape so that the detailed router reads it at the rule's width. The block is routed around it, and every later antenna round and sizing pass runs in a session of its own on the saved database (`flow/route_round.tcl`). Runs R28 to R31 record the steps to this form (runs/r28_trunk_first.rst to runs/r31_trunk_sessions.rst). `TRUNK_ROUTE=0` gives release 1.1's route stage, in which the trunk is routed with the block; run R33 rebuilt commit 3839634, whose flow is release 1.1's, from a clean clone and reproduced R27's figures exactly, with the trunk check failing on 332 of 1,912 nets (runs/r33_release_rebuild.rst).
 
 CI (`bash .ci/run`) passed on 9711e99 (local run with an empty HOME, 20 minutes); the commits after it change documents only.
 
