@@ -168,7 +168,7 @@ check-xprop-fault:
 CHECK_ODB ?= build/flow/results/6_final.odb
 LAYOUT_CHECKS = build/layout_checks
 
-.PHONY: check-trunk check-trunk-fault clock-report clock-report-fault
+.PHONY: check-trunk check-trunk-fault check-trunk-spacing check-trunk-spacing-fault clock-report clock-report-fault
 
 # Check that every trunk net runs on Metal4 and Metal5 under the trunk rule
 check-trunk:
@@ -195,6 +195,37 @@ check-trunk-fault:
 	  fi; \
 	done < $(LAYOUT_CHECKS)/trunk_fault/nets.txt
 	@echo "check-trunk-fault: the check failed and reported each damaged trunk net, as it must"
+
+# Check that no shape of another net comes within 0.42 um of a trunk shape
+check-trunk-spacing:
+	mkdir -p $(LAYOUT_CHECKS)
+	{ CHECK_ODB=$(CHECK_ODB) SPACING_OUT=$(LAYOUT_CHECKS)/trunk_spacing.tsv \
+	  openroad -python -exit -no_init scripts/check_trunk_spacing.py 2>&1; \
+	  echo $$? > $(LAYOUT_CHECKS)/trunk_spacing.status; } | tee $(LAYOUT_CHECKS)/trunk_spacing.log
+	@exit $$(cat $(LAYOUT_CHECKS)/trunk_spacing.status)
+
+# Show that the spacing check fails on a copy with a block wire 0.30 um from a
+# trunk wire, and lists that place
+check-trunk-spacing-fault:
+	rm -rf $(LAYOUT_CHECKS)/trunk_spacing_fault
+	mkdir -p $(LAYOUT_CHECKS)/trunk_spacing_fault
+	CHECK_ODB=$(CHECK_ODB) FAULT_ODB=$(LAYOUT_CHECKS)/trunk_spacing_fault/fault.odb \
+	  FAULT_PLACE=$(LAYOUT_CHECKS)/trunk_spacing_fault/place.tsv \
+	  openroad -python -exit -no_init tests/cases/trunk_spacing_fault.py
+	{ CHECK_ODB=$(LAYOUT_CHECKS)/trunk_spacing_fault/fault.odb \
+	  SPACING_OUT=$(LAYOUT_CHECKS)/trunk_spacing_fault/places.tsv \
+	  openroad -python -exit -no_init scripts/check_trunk_spacing.py 2>&1; \
+	  echo $$? > $(LAYOUT_CHECKS)/trunk_spacing_fault/status; } | tee $(LAYOUT_CHECKS)/trunk_spacing_fault/check.log
+	@if [ "$$(cat $(LAYOUT_CHECKS)/trunk_spacing_fault/status)" != 1 ]; then \
+	  echo "check-trunk-spacing-fault: the check did not fail on the damaged copy"; exit 1; \
+	fi
+	@read -r distance layer trunk other < $(LAYOUT_CHECKS)/trunk_spacing_fault/place.tsv; \
+	if ! awk -F'\t' -v d="$$distance" -v l="$$layer" -v t="$$trunk" -v o="$$other" \
+	    '$$1 == d && $$2 == l && $$3 == t && $$5 == o {found = 1} END {exit !found}' \
+	    $(LAYOUT_CHECKS)/trunk_spacing_fault/places.tsv; then \
+	  echo "check-trunk-spacing-fault: the check failed, but did not list $$other $$distance um from $$trunk on $$layer"; exit 1; \
+	fi; \
+	echo "check-trunk-spacing-fault: the check failed and listed $$other $$distance um from $$trunk on $$layer, as it must"
 
 # Report clock insertion, skew, clock transition and utilization per corner
 clock-report:
