@@ -9,7 +9,7 @@ GRADE = $(wildcard grade/grade.tcl)
 
 .PHONY: all grade grade-fault synth floorplan global_place place check-placed report-place check-floorplan \
   check-floorplan-fault image picture picture-routed \
-  cts global_route route eco gds signoff ci clean-flow
+  cts global_route route gds signoff ci clean-flow
 
 all: place
 
@@ -66,7 +66,7 @@ picture-routed: gds
 	IMAGE_ODB=build/flow/results/6_final.odb IMAGE_FILE=doc/images/routed.png IMAGE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 8 flow/image.tcl
 
-# Clock tree, routing, ECO and finishing
+# Clock tree, routing and finishing
 cts: place
 	$(STAGE) cts
 
@@ -76,16 +76,7 @@ global_route: cts
 route: global_route
 	$(STAGE) detail_route
 
-eco: route
-	$(STAGE) eco
-
-# The finish stage takes the ECO's result only with USE_ECO=1. The ECO's full
-# route left 49,666 Metal2 minimum-area violations in the GDS of run R13F,
-# which its router did not report, so the default finishes the route stage's
-# own result.
-USE_ECO ?= 0
-export USE_ECO
-gds: $(if $(filter 1,$(USE_ECO)),eco,route)
+gds: route
 	$(STAGE) finish
 
 # Sign off the routed block with the sign-off command and the own checks

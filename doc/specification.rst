@@ -526,7 +526,19 @@ router also takes each segment at its layer's default width and ignores the
 trunk rule on it, so every copied trunk segment carries a patch of exactly
 its own shape, which the router reads at its full 0.40 um (run R31, where
 the missing patches let 11 wires of other nets come 0.18 um from trunk
-wires). ``TRUNK_ROUTE=0`` routes the trunk with the block, as in run R27.
+wires).
+
+The router keeps the neighbours of a FIXED wire at the layer's spacing from
+the LEF (0.21 um on Metal4 and Metal5), not at the trunk rule's 0.42 um. In
+run R32, where nothing else held them off, 19 shapes of other nets came
+between 0.216 and 0.418 um of a trunk wire or via. Before the block's route,
+each trunk wire at the rule's width, each patch and each landing of a via
+between Metal4 and Metal5 therefore gets an obstruction on its layer, 0.21 um
+wider on every side, and a neighbour at the LEF's spacing from the obstruction is 0.42 um
+from the trunk. The trunk's pin access (its via stacks down to Metal1) gets
+none, so every pin stays reachable. The obstructions stay through the antenna
+rounds and repair passes, and the last round of the stage removes them.
+``make check-trunk-spacing`` measures the spacing on the finished block.
 
 ``clk_reg`` has a small tree near the west edge, built by the tree builder
 alone.

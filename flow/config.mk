@@ -146,38 +146,24 @@ export GRT_SETUP_SLACK_MARGIN = 0.25
 export GRT_HOLD_SLACK_MARGIN = 0.15
 export DETAILED_ROUTE_END_ITERATION = 30
 # Route the trunk nets first, alone, on Metal4 and Metal5 (flow/trunk_route.tcl)
-# The block's route then goes around the FIXED trunk wires. Each antenna round
-# and repair pass after it runs in a session of its own (flow/route_round.tcl),
-# since with FIXED wires a second route in one session left clock nets
-# unrouted (run R29). TRUNK_ROUTE=0 routes the trunk with the block, as in
-# run R27.
-TRUNK_ROUTE ?= 1
-ifeq ($(TRUNK_ROUTE),1)
+# The block's route then goes around the FIXED trunk wires, held at the trunk
+# rule's spacing from them by obstructions that the last round removes. Each
+# antenna round and repair pass after it runs in a session of its own
+# (flow/route_round.tcl), since with FIXED wires a second route in one session
+# left clock nets unrouted (run R29).
 export PRE_DETAIL_ROUTE_TCL = flow/trunk_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ROUTE_ROUND_TCL = flow/route_round.tcl
-endif
 export TRUNK_NDR_TCL = build/grade/trunk_ndr.tcl
 export OR_SEED = 7
 
-# Routed block ECO
-# The last violations are repaired in the route stage's own session, where
-# the router keeps its wiring and routes only the changed nets
-# (flow/route_eco.tcl, on by default; ROUTE_REPAIR=0 leaves it out). It sizes
-# cells on the extracted wires and adds buffers only for hold, and a block
-# with no violation is left as it is. Its earlier form, with the resizer's
-# buffering, made setup worse in runs R15 and R25. The separate stage
-# (make eco, USE_ECO=1) routes every net again, since the router cannot read
-# its own wiring back from a saved database.
-ROUTE_REPAIR ?= 1
-ifeq ($(ROUTE_REPAIR),1)
-ifeq ($(TRUNK_ROUTE),1)
-export ROUTE_ROUND_REPAIR = 1
-else
-export POST_DETAIL_ROUTE_TCL = flow/route_eco.tcl
-endif
-endif
-export ECO_TCL = flow/eco.tcl
+# Route repair
+# The last violations are repaired in the route stage, in sessions of their
+# own after the antenna rounds (flow/route_round.tcl, rounds eco_PASS), where
+# the router keeps its wiring and routes only the changed nets. The repair
+# sizes cells on the extracted wires and adds buffers only for hold, and a
+# block with no violation is left as it is. Its earlier form, with the
+# resizer's buffering, made setup worse in runs R15 and R25.
 # Sizing on the extracted wires: slew to 10% under its limit, setup to 0.02 ns
 # at every corner in up to three rounds of the failing paths, each change
 # worth at least 2 ps, hold kept at or above 0.02 ns (or where it stood), and

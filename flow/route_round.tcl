@@ -5,8 +5,9 @@
 # antenna round and each repair pass after the block's route therefore runs
 # in a session of its own on the saved route database (flow/stage.sh). The
 # first detailed_route of a session routed the changed nets and kept the
-# trunk. ROUTE_ROUND names the round (antenna or eco_PASS), and the session
-# writes clean or routed to ROUTE_ROUND_STATUS.
+# trunk. ROUTE_ROUND names the round (antenna, eco_PASS or unblock, which
+# removes the trunk's spacing obstructions after the last round), and the
+# session writes clean or routed to ROUTE_ROUND_STATUS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -66,8 +67,32 @@ proc trunk_paths {block} {
 set trunk_before [trunk_paths $block]
 puts "route round: $round, [lindex $trunk_before 0] trunk wires with [lindex $trunk_before 1] FIXED paths"
 
+# Count the trunk's spacing obstructions (flow/trunk_route.tcl)
+proc spacing_obstructions {block} {
+  set property [odb::dbIntProperty_find $block trunk_spacing_obstructions]
+  if {$property eq "NULL"} {
+    utl::error FLW 965 "route round: the block does not record the trunk's spacing obstructions"
+  }
+  set count [llength [$block getObstructions]]
+  if {$count != [$property getValue]} {
+    utl::error FLW 966 "route round: $count obstructions in the block, [$property getValue] added beside the trunk"
+  }
+  return $count
+}
+puts "route round: [spacing_obstructions $block] spacing obstructions beside the trunk"
+
 # Run the round
-if {$round eq "antenna"} {
+if {$round eq "unblock"} {
+  # Remove the spacing obstructions after the last round
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  odb::dbProperty_destroy [odb::dbIntProperty_find $block trunk_spacing_obstructions]
+  puts "route round: spacing obstructions removed, [llength [$block getObstructions]] left"
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  round_status $status_file clean
+  exit
+} elseif {$round eq "antenna"} {
   if {[check_antennas] == 0} {
     round_status $status_file clean
     exit

@@ -60,19 +60,9 @@ case $stage in
     outputs=(5_2_route.odb)
     tool_version=$(openroad -version)
     ;;
-  eco)
-    orfs_stage="grt route"
-    upstream=(5_2_route.odb 5_1_grt.sdc)
-    outputs=(5_4_eco.odb 5_4_eco.sdc)
-    tool_version=$(openroad -version)
-    ;;
   finish)
     orfs_stage=final
-    if [ "${USE_ECO:-0}" = 1 ]; then
-      upstream=(5_4_eco.odb 5_4_eco.sdc)
-    else
-      upstream=(5_2_route.odb 5_1_grt.sdc)
-    fi
+    upstream=(5_2_route.odb 5_1_grt.sdc)
     outputs=(6_final.odb 6_final.sdc 6_final.v 6_final.gds)
     tool_version="$(openroad -version) $(klayout -v)"
     ;;
@@ -84,12 +74,11 @@ esac
 
 # List the variables that the stage reads
 # These are ORFS's variables of this stage or of every stage, and the SDC,
-# which the floorplan stage reads again. The ECO reads the variables of both
-# ORFS routing stages. The layout stages also read the variables that only the
-# project's configuration sets, each in the stages of its section there
-# (Floorplan, Placement, Placement repair, Clock tree, Routing, Routed block
-# ECO, Finishing; the route stage runs the ECO repair too), or in every layout stage when it stands in another section,
-# such as the corner libraries.
+# which the floorplan stage reads again. The layout stages also read the
+# variables that only the project's configuration sets, each in the stages of
+# its section there (Floorplan, Placement, Placement repair, Clock tree,
+# Routing, Route repair, Finishing), or in every layout stage when it stands in
+# another section, such as the corner libraries.
 orfs_variables=$(sed -n 's/^\([A-Z_0-9]*\):$/\1/p' "$FLOW_HOME/scripts/variables.yaml" | sort -u)
 non_stage=$(for name in $orfs_stage; do
   "$FLOW_HOME/scripts/non_stage_variables.py" "$name" | sort -u
@@ -105,8 +94,8 @@ if [ "$stage" != synth ]; then
       if (section == "Placement" && stage != "global_place" && stage != "place") next
       if (section == "Placement repair" && stage != "place") next
       if (section == "Clock tree" && stage != "cts") next
-      if (section == "Routing" && stage != "global_route" && stage != "detail_route" && stage != "eco") next
-      if (section == "Routed block ECO" && stage != "eco" && stage != "detail_route") next
+      if (section == "Routing" && stage != "global_route" && stage != "detail_route") next
+      if (section == "Route repair" && stage != "detail_route") next
       if (section == "Finishing" && stage != "finish") next
       print $2
     }' flow/config.mk | sort -u | comm -23 - <(echo "$orfs_variables"))
@@ -204,7 +193,6 @@ case $stage in
     # Run the antenna rounds and repair passes in sessions of their own
     rounds=$("${orfs[@]}" print-ROUTE_ROUND_TCL | sed 's/^ROUTE_ROUND_TCL: *//')
     if [ -n "$rounds" ]; then
-      repair=$("${orfs[@]}" print-ROUTE_ROUND_REPAIR | sed 's/^ROUTE_ROUND_REPAIR: *//')
       antenna_max=$("${orfs[@]}" print-MAX_REPAIR_ANTENNAS_ITER_DRT | sed 's/^[A-Z_]*: *//')
       passes=$("${orfs[@]}" print-ECO_PASSES | sed 's/^ECO_PASSES: *//')
       status=$build/objects/5_2_route_round.status
@@ -228,36 +216,22 @@ case $stage in
         done
       }
       antenna_rounds ""
-      if [ "$repair" = 1 ]; then
-        for pass in $(seq 1 "$passes"); do
-          run_round "eco_$pass" "eco_$pass"
-          if [ "$round_status" = clean ]; then
-            break
-          fi
-          antenna_rounds "eco_${pass}_"
-        done
-      fi
-    fi
-    ;;
-  eco)
-    eco=$("${orfs[@]}" print-ECO_TCL | sed 's/^ECO_TCL: //')
-    rm -f "$results/5_4_eco.odb" "$results/5_4_eco.sdc"
-    "${orfs[@]}" run RUN_SCRIPT="$eco" RUN_LOG_NAME_STEM=5_4_eco
-    if [ ! -f "$results/5_4_eco.odb" ] || [ ! -f "$results/5_4_eco.sdc" ]; then
-      echo "stage: $eco wrote no database, see $build/logs/5_4_eco.log" >&2
+      for pass in $(seq 1 "$passes"); do
+        run_round "eco_$pass" "eco_$pass"
+        if [ "$round_status" = clean ]; then
+          break
+        fi
+        antenna_rounds "eco_${pass}_"
+      done
+      run_round unblock unblock
+    else
+      echo "stage: ROUTE_ROUND_TCL is not set, and the route stage needs its rounds" >&2
       exit 1
     fi
     ;;
   finish)
-    # Finish the ECO's filled database in place of ORFS's own fill step
-    if [ "${USE_ECO:-0}" = 1 ]; then
-      cp "$results/5_4_eco.odb" "$results/5_route.odb"
-      cp "$results/5_4_eco.sdc" "$results/5_route.sdc"
-      "${orfs[@]}" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-    else
-      "${orfs[@]}" do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
-        do-6_final.sdc do-6_report do-gds
-    fi
+    "${orfs[@]}" do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+      do-6_final.sdc do-6_report do-gds
     ;;
 esac
 

@@ -328,6 +328,119 @@ proc trunk_route::add_width_patches {wire} {
   return [llength $boxes]
 }
 
+# Return the patches of a wire as layer and box
+# Patch offsets come from the wire's own data, as in trunk_route::copy_wire.
+proc trunk_route::patches {wire} {
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_JUNCTION \
+                        $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lassign [lindex $offsets [llength $patches]] x_low y_low x_high y_high
+      lappend patches [list $layer [expr {$x + $x_low}] [expr {$y + $y_low}] [expr {$x + $x_high}] [expr {$y + $y_high}]]
+    }
+  }
+  if {[llength $patches] != [llength $offsets]} {
+    utl::error FLW 967 "trunk route: [[$wire getNet] getName]: [llength $patches] patches decoded, [llength $offsets] in the wire data"
+  }
+  return $patches
+}
+
+# Keep the block's route at the rule's spacing from the trunk
+# The router keeps the neighbours of a FIXED wire at the LEF's spacing (0.21 um
+# on Metal4 and Metal5), not at the rule's 0.42 um, which left 19 shapes of
+# other nets too close in run R32. Each trunk wire at the rule's width, each
+# patch and each landing of a via between Metal4 and Metal5 therefore gets an
+# obstruction on its layer, grown by the difference on every side. The pin
+# access stacks get none, so every pin stays reachable. The last round of the
+# stage (flow/route_round.tcl, round unblock) removes them again.
+proc trunk_route::add_spacing_obstructions {block} {
+  set tech [[ord::get_db] getTech]
+  set rule [$block findNonDefaultRule trunk]
+  if {[llength [$block getObstructions]]} {
+    utl::error FLW 963 "trunk route: the block holds [llength [$block getObstructions]] obstructions before the trunk's"
+  }
+  set grow {}
+  set widths {}
+  foreach name {Metal4 Metal5} {
+    set layer [$tech findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    dict set grow $name [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    dict set widths $name [$layer_rule getWidth]
+    if {[dict get $grow $name] <= 0} {
+      utl::error FLW 964 "trunk route: the trunk rule asks for no more than the LEF's spacing on $name"
+    }
+  }
+  set die [$block getDieArea]
+  set count 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [trunk_route::nets $block] {
+    set boxes {}
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {![dict exists $grow [[$via getBottomLayer] getName]] || ![dict exists $grow [[$via getTopLayer] getName]]} {
+            continue
+          }
+          set point [$path_shape cget -point]
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [dict exists $grow [$layer getName]]} {
+              lappend boxes [list $layer [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+                               [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+            }
+          }
+        } else {
+          set layer [$shape getTechLayer]
+          if {[dict exists $grow [$layer getName]] &&
+              min([$shape getDX], [$shape getDY]) >= [dict get $widths [$layer getName]]} {
+            lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+    foreach patch [trunk_route::patches [$net getWire]] {
+      if {[dict exists $grow [[lindex $patch 0] getName]]} {
+        lappend boxes $patch
+      }
+    }
+    foreach box [lsort -unique $boxes] {
+      lassign $box layer x_min y_min x_max y_max
+      set d [dict get $grow [$layer getName]]
+      odb::dbObstruction_create $block $layer \
+        [expr {max([$die xMin], $x_min - $d)}] [expr {max([$die yMin], $y_min - $d)}] \
+        [expr {min([$die xMax], $x_max + $d)}] [expr {min([$die yMax], $y_max + $d)}]
+      incr count
+    }
+  }
+  odb::dbIntProperty_create $block trunk_spacing_obstructions $count
+  puts [format "trunk route: %d spacing obstructions on Metal4 and Metal5, %.2f / %.2f um beyond the trunk shapes" \
+    $count [expr {[dict get $grow Metal4] / double([$tech getDbUnitsPerMicron])}] \
+    [expr {[dict get $grow Metal5] / double([$tech getDbUnitsPerMicron])}]]
+  return $count
+}
+
 # Copy the diodes and trunk wires of the trunk route into this block
 proc trunk_route::copy {routed_file} {
   set block [ord::get_db_block]
@@ -389,4 +502,5 @@ if {[info exists ::env(TRUNK_ROUTE_IN)]} {
     utl::error FLW 958 "trunk route: the trunk route failed, see $log_file: $message"
   }
   trunk_route::copy $routed_file
+  trunk_route::add_spacing_obstructions [ord::get_db_block]
 }

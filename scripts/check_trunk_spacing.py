@@ -378,15 +378,16 @@ for (layer, trunk_name, owner, box), (gap, kind, trunk_kind, trunk_box) in place
     group = (kind_group(kind), facing(trunk_box, box))
     by_kind[group] = by_kind.get(group, 0) + 1
     rows.append((math.sqrt(gap) / dbu, layer, trunk_name, trunk_kind, owner, kind, facing(trunk_box, box),
-                 box[0] / dbu, box[1] / dbu, box[2] / dbu, box[3] / dbu))
+                 box[0] / dbu, box[1] / dbu, box[2] / dbu, box[3] / dbu,
+                 trunk_box[0] / dbu, trunk_box[1] / dbu, trunk_box[2] / dbu, trunk_box[3] / dbu))
 rows.sort(key=lambda row: (row[0], row[1], row[7], row[8], row[2], row[4]))
 if table_file:
     os.makedirs(os.path.dirname(table_file) or ".", exist_ok=True)
     with open(table_file, "w") as stream:
         stream.write("distance_um\tlayer\ttrunk_net\ttrunk_shape\tother_net\tother_shape\tfacing\t"
-                     "x_low\ty_low\tx_high\ty_high\n")
+                     "x_low\ty_low\tx_high\ty_high\ttrunk_x_low\ttrunk_y_low\ttrunk_x_high\ttrunk_y_high\n")
         for row in rows:
-            stream.write("%.3f\t%s\t%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\n" % row)
+            stream.write("%.3f\t%s\t%s\t%s\t%s\t%s\t%s" % row[:7] + "\t%.3f" * 8 % row[7:] + "\n")
 for text in rule_faults:
     say(f"FAIL {text}")
 say("summary")
@@ -397,7 +398,7 @@ for (kind_class, how), count in sorted(by_kind.items()):
 if rows:
     print(f"  {'smallest distance':<28} {rows[0][0]:.3f} um")
 for row in rows[:list_count]:
-    print("  %.3f um %s: trunk %s (%s), other %s (%s, %s) at (%.3f, %.3f)-(%.3f, %.3f)" % row)
+    print("  %.3f um %s: trunk %s (%s), other %s (%s, %s) at (%.3f, %.3f)-(%.3f, %.3f)" % row[:11])
 if table_file:
     say(f"every place written to {table_file}")
 if rows or rule_faults:
