@@ -274,8 +274,12 @@ and R21), so the flow leaves the lane adders where the placer puts them.
        together outside the rule, and nothing checks the double spacing.
      - Moderate
      - The group feeder nets drive clock gates only and fall under the rule.
-       Open: the spacing is not measured by the trunk check.
-     - Trunk check of run R13
+       ``check-trunk-spacing`` measures the 0.42 um spacing on the routed
+       block. It found 19 shapes of other nets too close in run R32, and
+       the block's route now keeps clear of the trunk behind spacing
+       obstructions.
+     - Trunk check of run R13; spacing check of runs R32 (19 places) and
+       R35 (none)
    * - CR-10
      - Every delay cell adds a short trunk net that must reach Metal4 from
        Metal1 pins.

@@ -397,3 +397,25 @@ stood before their first commit (c440b7a).
      - 0 router markers, DRC 0, LVS clean
      - 1,198,861 cells, 819,622 macros
      - r32_trunk_closed.rst
+   * - R34
+     - 2846196 with the first spacing obstructions, route stage from R32's global route
+     - 40
+     - route stage (trial)
+     - +0.004 before the route (flow's own figure after sizing)
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 0 router markers; trunk spacing 2 places (19 in R32)
+     - as R32
+     - r34_trunk_spacing_trial.rst
+   * - R35
+     - 1f8fa1c from an empty folder
+     - 40
+     - GDS, SIGNOFF PASS (29) and every own check, trunk spacing 0 places
+     - +0.027 (sign-off, slow, func)
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 1,198,834 cells, 819,622 macros
+     - r35_trunk_spacing_closed.rst

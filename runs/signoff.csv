@@ -2,16 +2,16 @@ name,figure,value
 hoodoo_corr,bench_msps,68.754
 hoodoo_corr,bench_window_end_ns,89354.7
 hoodoo_corr,bench_window_start_ns,29794.7
-hoodoo_corr,cell_area_um2,1.19886e+06
+hoodoo_corr,cell_area_um2,1.19883e+06
 hoodoo_corr,core_area_um2,3.65783e+06
 hoodoo_corr,die_area_um2,3.74364e+06
 hoodoo_corr,excepted_endpoints,1072
 hoodoo_corr,exceptions,24
-hoodoo_corr,hold_slack_ns,0.017631
+hoodoo_corr,hold_slack_ns,0.015483
 hoodoo_corr,max_delays_ns,7.2
 hoodoo_corr,period_ns,7.2727
-hoodoo_corr,power_mw,118.608
-hoodoo_corr,setup_slack_ns,0.002843
+hoodoo_corr,power_mw,118.591
+hoodoo_corr,setup_slack_ns,0.026628
 hoodoo_corr,synth_cells,96754
 hoodoo_corr,timed_endpoints,34586
-hoodoo_corr,wire_length_um,4.27205e+06
+hoodoo_corr,wire_length_um,4.27255e+06

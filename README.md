@@ -4,53 +4,52 @@
 
 <img src="doc/images/routed.png" alt="Routed block" width="480">
 
-The picture is the routed block of run R32 (`flow/image.tcl`): the correlator array in the north band, the bank block against the south edge with a lane in each channel, the 120 um channel between the bank columns, the readout fence (grey square) at its head, the code memory in the south-west corner and the data pins on the north edge.
+The picture is the routed block of run R35 (`flow/image.tcl`): the correlator array in the north band, the bank block against the south edge with a lane in each channel, the 120 um channel between the bank columns, the readout fence (grey square) at its head, the code memory in the south-west corner and the data pins on the north edge.
 
 ## Status
 
-**Signed off: SIGNOFF PASS, and every own check passes, the trunk check included.** Run R32 built commit 2b3cd60 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r32_trunk_closed.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: trunk (0 of 1,912 trunk nets off Metal4 and Metal5), clock report with its 0.30 ns skew bar, floorplan, scan shift, four-state and EM. `make views`, `make views-check` and `make port-figures` pass on the same database. `signoff/pending` is empty. **Release 2.0 is commit 363b31d with run R32.** That commit adds R32's figures to `runs/signoff.csv` and empties `signoff/pending`; its flow files equal 2b3cd60's, and in R32's checkout, fast-forwarded to 363b31d, every flow stage was up to date. The release run there (`signoff run signoff/hoodoo_corr.toml --release`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18. Release 1.1 (commit 183aa8d, run R27) is superseded, since its trunk check fails.
+**Signed off: SIGNOFF PASS, and every own check passes, the trunk width and spacing checks included.** Run R35 built commit 1f8fa1c from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r35_trunk_spacing_closed.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: trunk width and layers (0 of 1,912 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report with its 0.30 ns skew bar, floorplan, scan shift, four-state and EM. `signoff/pending` is empty. **Release 2.1 is the commit that adds run R35's figures to `runs/signoff.csv`**, with documents only beside them; its flow files equal 1f8fa1c's. Release 2.0 (commit 363b31d, run R32) is superseded, since the trunk spacing was not measured there and run R35's check finds 19 places under 0.42 um in its database.
 
-The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad session of its own (`flow/trunk_route.tcl`), and copied into the route stage as FIXED wires, each segment with a patch of its own shape so that the detailed router reads it at the rule's width. The block is routed around it, and every later antenna round and sizing pass runs in a session of its own on the saved database (`flow/route_round.tcl`). Runs R28 to R31 record the steps to this form (runs/r28_trunk_first.rst to runs/r31_trunk_sessions.rst). `TRUNK_ROUTE=0` gives release 1.1's route stage, in which the trunk is routed with the block; run R33 rebuilt commit 3839634, whose flow is release 1.1's, from a clean clone and reproduced R27's figures exactly, with the trunk check failing on 332 of 1,912 nets (runs/r33_release_rebuild.rst).
+The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad session of its own (`flow/trunk_route.tcl`), and copied into the route stage as FIXED wires, each segment with a patch of its own shape so that the detailed router reads it at the rule's width. The router keeps other nets only at the LEF's spacing from a FIXED wire, so each trunk wire, patch and Via4 landing gets an obstruction 0.21 um wider on every side for the block's route, which the last round of the stage removes (runs R34 and R35). Every later antenna round and sizing pass runs in a session of its own on the saved database (`flow/route_round.tcl`). Runs R28 to R31 record the steps to the trunk route.
 
-CI (`bash .ci/run`) passed on 9711e99 (local run with an empty HOME, 20 minutes); the commits after it change documents only.
+CI (`bash .ci/run`) last passed locally on 9711e99, before the route-stage changes of 1f8fa1c; it runs the flow through placement only, which those changes do not touch.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 68.75 Msps | 68.754 Msps (`FIGURE msps`, workload run) | R32, 2b3cd60 |
-| Setup, func | 7.2727 ns period, 0.22 ns uncertainty, 1.113 late cell derate | +0.003 / +1.797 / +1.929 ns at slow / typical / fast | R32, 2b3cd60 |
-| Setup, shift | as above | +1.269 / +3.629 / +4.953 ns | R32, 2b3cd60 |
-| Hold, func and shift | 0.05 ns uncertainty | +0.114 / +0.078 / +0.018 ns at slow / typical / fast in both modes | R32, 2b3cd60 |
-| Cells | about 30,000 planned | 45,532 logic cells by the sign-off count, 96,754 in the synthesized netlist with buffers and ties, 69,345 placed (planned size corrected, see R01) | R32, 2b3cd60 |
-| Outline | about 1.6:1, long edge north; die at most 3,743,700 um2 | 2439.36 x 1534.68 um (3,743,637 um2), fixed in the flow; sign-off goals PASS | R32, 2b3cd60 |
-| Pins | data north in the shared order, register port west | floorplan check PASS; pin table in the integration notes | R32, 2b3cd60 |
-| Scan | 8 chains, full scan, clock gates | 8 chains, clk_reg flops first behind one lockup latch; scan shift simulation PASS on the routed netlist | R32, 2b3cd60 |
-| Clock skew (`clock-report`) | 0.30 ns among the clk_core registers at every corner | PASS: 0.240 / 0.174 / 0.137 ns at slow / typical / fast | R32, 2b3cd60 |
-| Clock insertion | recorded | clk_core registers 2.526 to 2.766 ns (mean 2.623) at slow, 1.634 to 1.808 ns at typical, 1.138 to 1.275 ns at fast; clk_reg 0.712 to 0.741 ns at slow | R32, 2b3cd60 |
-| Clock transition | 0.4 ns at every corner; 150 ps at the clock pins at typical | 0.341 / 0.225 / 0.150 ns worst at slow / typical / fast; clock pins 129 ps worst at typical; sign-off clocks PASS | R32, 2b3cd60 |
-| Trunk rule on Metal4/Metal5 | 0.40 um width, 0.42 um spacing, no exception | `check-trunk` PASS: 0 of 1,912 trunk nets with wires off Metal4 and Metal5 beyond the 3 um pin access, all at 0.40 um or wider | R32, 2b3cd60 |
-| Global routing | no overflow | 0 overflows, without `-allow_congestion` | R32, 2b3cd60 |
-| Routing, DRC, LVS | clean | 0 router markers, sign-off routing PASS, DRC 0 (density not checked by the deck), LVS clean | R32, 2b3cd60 |
-| Antennas | none over the ratio | none (sign-off antenna PASS) | R32, 2b3cd60 |
-| Slew, capacitance, fanout | 1 ns, Liberty capacitance, fanout 8 | met (sign-off electrical PASS) | R32, 2b3cd60 |
-| Power | about 100 mW at typical | 118.6 mW (sign-off power, typical, sustained workload; 56.2 mW of it in the clock) | R32, 2b3cd60 |
-| Static IR drop | 3% per rail, fed at the chip strap crossings | 0.45% worst (5.40 mV) | R32, 2b3cd60 |
-| Electromigration | DC limits of the technology LEF | `check-em` PASS, worst ratio 0.380 | R32, 2b3cd60 |
-| Coverage | 90% of lines and branches | 99.74% of lines, 99.71% of branches | R32, 2b3cd60 |
-| Mutants | sign-off bars (26 of 30, 14 of 20) | 27 of 30 and 15 of 20 in control logic caught | R32, 2b3cd60 |
-| Hand-off views | built and read back | `make views` and `make views-check` PASS on the R32 database (69,354 instances, 223 ports, die-sized GDS and LEF); `make views-check-fault` fails as it must on a cut Liberty and a missing pin; port timing of run R32 within every budget (runs/views_r13.rst) | R32, 2b3cd60 |
+| Throughput | 68.75 Msps | 68.754 Msps (`FIGURE msps`, workload run) | R35, 1f8fa1c |
+| Setup, func | 7.2727 ns period, 0.22 ns uncertainty, 1.113 late cell derate | +0.027 / +1.775 / +1.926 ns at slow / typical / fast | R35, 1f8fa1c |
+| Setup, shift | as above | +1.333 / +3.663 / +4.973 ns | R35, 1f8fa1c |
+| Hold, func and shift | 0.05 ns uncertainty | +0.120 / +0.085 / +0.015 ns at slow / typical / fast in both modes | R35, 1f8fa1c |
+| Cells | about 30,000 planned | 45,532 logic cells by the sign-off count, 96,754 in the synthesized netlist with buffers and ties, 69,341 placed (planned size corrected, see R01) | R35, 1f8fa1c |
+| Outline | about 1.6:1, long edge north; die at most 3,743,700 um2 | 2439.36 x 1534.68 um (3,743,637 um2), fixed in the flow; sign-off goals PASS | R35, 1f8fa1c |
+| Pins | data north in the shared order, register port west | floorplan check PASS; pin table in the integration notes | R35, 1f8fa1c |
+| Scan | 8 chains, full scan, clock gates | 8 chains, clk_reg flops first behind one lockup latch; scan shift simulation PASS on the routed netlist | R35, 1f8fa1c |
+| Clock skew (`clock-report`) | 0.30 ns among the clk_core registers at every corner | PASS: 0.230 / 0.167 / 0.131 ns at slow / typical / fast | R35, 1f8fa1c |
+| Clock insertion | recorded | clk_core registers 2.524 to 2.755 ns (mean 2.621) at slow, 1.633 to 1.800 ns at typical, 1.137 to 1.269 ns at fast; clk_reg 0.712 to 0.742 ns at slow | R35, 1f8fa1c |
+| Clock transition | 0.4 ns at every corner; 150 ps at the clock pins at typical | 0.349 / 0.231 / 0.153 ns worst at slow / typical / fast; clock pins 122 ps worst at typical; sign-off clocks PASS | R35, 1f8fa1c |
+| Trunk rule on Metal4/Metal5 | 0.40 um width, 0.42 um spacing, no exception | `check-trunk` PASS: 0 of 1,912 trunk nets with wires off Metal4 and Metal5 beyond the 3 um pin access, all at 0.40 um or wider; `check-trunk-spacing` PASS: 0 shapes of other nets within 0.42 um of a trunk wire, via landing or patch (19 in R32) | R35, 1f8fa1c |
+| Global routing | no overflow | 0 overflows, without `-allow_congestion` | R35, 1f8fa1c |
+| Routing, DRC, LVS | clean | 0 router markers, sign-off routing PASS, DRC 0 (density not checked by the deck), LVS clean | R35, 1f8fa1c |
+| Antennas | none over the ratio | none (sign-off antenna PASS) | R35, 1f8fa1c |
+| Slew, capacitance, fanout | 1 ns, Liberty capacitance, fanout 8 | met (sign-off electrical PASS) | R35, 1f8fa1c |
+| Power | about 100 mW at typical | 118.6 mW (sign-off power, typical, sustained workload; 56.1 mW of it in the clock) | R35, 1f8fa1c |
+| Static IR drop | 3% per rail, fed at the chip strap crossings | 0.45% worst (5.41 mV) | R35, 1f8fa1c |
+| Electromigration | DC limits of the technology LEF | `check-em` PASS, worst ratio 0.379 | R35, 1f8fa1c |
+| Coverage | 90% of lines and branches | 99.74% of lines, 99.71% of branches | R35, 1f8fa1c |
+| Mutants | sign-off bars (26 of 30, 14 of 20) | 27 of 30 and 15 of 20 in control logic caught | R35, 1f8fa1c |
+| Hand-off views | built and read back | `make views` and `make views-check` PASS on the R35 database (69,350 instances, 223 ports, die-sized GDS and LEF); `make views-check-fault` fails as it must on a cut Liberty and a missing pin; port timing of run R35 within every budget (`make port-figures`, integration notes) | R35, 1f8fa1c |
 
-Every figure in the table comes from run R32's sign-off and own checks; the bench, coverage, mutant and gate simulation rows rest on the testbench of f99b240. Setup at slow in func and hold at fast are thin (+3 ps and +18 ps). The block is one level, so flat timing across a hierarchy does not apply.
+Every figure in the table comes from run R35's sign-off and own checks; the bench, coverage, mutant and gate simulation rows rest on the testbench of f99b240, unchanged since release 2.0. Setup at slow in func and hold at fast are thin (+27 ps and +15 ps). The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Open items
 
 No check is open. These points are known and left as they are:
 
 - The south half of the H-tree is still the regular grid. The balance on global-route parasitics meets the skew bar, but with more delay cells and trunk nets than a tree built from the bank layout would need (review CR-1).
-- The lane 0 Q add leaves the detailed route at -0.145 ns at slow (TNS -1.359 ns) in R32 where global routing read -0.02 ns, and only the route-stage sizing closes it, to +0.003 ns at sign-off; its adder cells (exclusive-or, nand3) have a single size in the library, so little sizing room is left on that path.
+- The lane 0 Q add is the block's critical path. It left the first detailed route session at -0.004 ns at slow in R35 (-0.145 ns in R32), and only the route-stage sizing closes it, to +0.027 ns at sign-off; its adder cells (exclusive-or, nand3) have a single size in the library, so little sizing room is left on that path.
 
 Known weaknesses:
 
-- The trunk check measures the width and the layers, not the 0.42 um spacing of the rule. Sign-off holds the trunk nets to the LEF's spacing, not to the rule's.
 - The route-stage repair sizes cells only. It cannot buffer a long net or split a load; a repair that needs new buffers for setup or slew would have to decide without parasitics on the new nets, which made the block worse in runs R15 and R25.
 - The flow's corners are slow and fast; typical is judged by sign-off only.
 - The detailed router behaves differently in its second and later runs of one session: after a trunk route it ran 23 times slower, and with FIXED wires in the block it left nets unrouted after the antenna repair (runs R28 and R29). It also reads a saved wire at its layer's default width, whatever rule the wire has (run R31). The causes inside the router were not looked into further; the route stage works around them with sessions of their own and the width patches.
@@ -88,21 +87,20 @@ It runs `make ci`: the grade script and its fault case (`make grade-fault`), `si
 
 ## Building
 
-| Command | Result |
-|---|---|
-| `make grade` | graded Liberty copies, the grade SDC block and the trunk rule in build/grade |
-| `make synth`, `make floorplan`, `make place` | the flow stages in build/flow; a stage runs again only when its inputs' content changes |
-| `make cts`, `make global_route`, `make route`, `make gds` | clock tree, global route with the balance and repair of `flow/grt_repair.tcl`, detailed route with the trunk routed first (`flow/trunk_route.tcl`), antenna rounds and the repair on the routed wires in sessions of their own (`flow/route_round.tcl`), fill, final reports and GDS |
-| `make route ROUTE_REPAIR=0` | the route stage without its repair on the routed wires |
-| `make route TRUNK_ROUTE=0` | release 1.1's route stage: the trunk routed with the block, the antenna rounds and the repair (`flow/route_eco.tcl`) in the route session |
-| `make eco`, `make gds USE_ECO=1` | the older separate ECO stage, which routes every net again (off by default; not run since run R13F) |
-| `make signoff` | GDS, then `signoff run signoff/hoodoo_corr.toml` and every own check (`scripts/signoff.sh`) |
-| `make views`, `make views-check` | the hand-off views and their read-back |
-| `make port-figures` | the port timing figures of the integration notes, one mode and corner a session, from the routed block and the views |
-| `make picture-routed` | the routed picture |
-| `make ci` | the CI sequence |
+| Command | Result | Last run |
+|---|---|---|
+| `make grade` | graded Liberty copies, the grade SDC block and the trunk rule in build/grade | R35 |
+| `make synth`, `make floorplan`, `make place` | the flow stages in build/flow; a stage runs again only when its inputs' content changes | R35 |
+| `make cts`, `make global_route` | clock tree, then global route with the balance and repair of `flow/grt_repair.tcl` | R35 |
+| `make route` | detailed route: the trunk routed first (`flow/trunk_route.tcl`), the block routed around it behind spacing obstructions, then antenna rounds, sizing passes and the removal of the obstructions, each in a session of its own (`flow/route_round.tcl`) | R35 |
+| `make gds` | fill, final reports and GDS | R35 |
+| `make signoff` | GDS, then `signoff run signoff/hoodoo_corr.toml` and every own check (`scripts/signoff.sh`) | R35 |
+| `make views`, `make views-check` | the hand-off views and their read-back | R35 |
+| `make port-figures` | the port timing figures of the integration notes, one mode and corner a session, from the routed block and the views | R35 |
+| `make picture-routed` | the routed picture | R35 |
+| `make ci` | the CI sequence | CI on the release commit |
 
-The flow runs at eight threads (`NUM_CORES`); the thread count is part of each stage's inputs. `build/` may be a link to a cache folder.
+The flow runs at eight threads (`NUM_CORES`); the thread count is part of each stage's inputs. `build/` may be a link to a cache folder. The flow has no other options: the separate ECO stage, release 1.1's route stage and the route stage without its sizing passes were removed, since no run of this flow used them (an earlier release is rebuilt from its own commit, as run R33 showed).
 
 ## Own checks
 
@@ -110,17 +108,18 @@ Each is seen to fail on a damaged input by its `-fault` target, and the grade sc
 
 | Target | What it checks | Last result |
 |---|---|---|
-| `check-floorplan` | outline, utilization, macros, keep-outs, pins, supply layer, routing layers, scan flops and chains, and the chain order at the clock change | PASS (R32) |
-| `check-scan` | a PRBS and an alternating pattern through every chain of the routed netlist in Icarus | PASS (R32) |
-| `check-xprop` | four-state RTL simulation through both resets and traffic | PASS (R32) |
-| `check-trunk` | every trunk net's wires on Metal4 and Metal5 at the rule width | PASS, 0 of 1,912 trunk nets (R32) |
-| `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner | PASS, 0.240 / 0.174 / 0.137 ns (R32) |
-| `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.380 (R32) |
-| `views-check` | every hand-off view read back by the tool that consumes it | PASS (R32) |
+| `check-floorplan` | outline, utilization, macros, keep-outs, pins, supply layer, routing layers, scan flops and chains, and the chain order at the clock change | PASS (R35) |
+| `check-scan` | a PRBS and an alternating pattern through every chain of the routed netlist in Icarus | PASS (R35) |
+| `check-xprop` | four-state RTL simulation through both resets and traffic | PASS (R35) |
+| `check-trunk` | every trunk net's wires on Metal4 and Metal5 at the rule width | PASS, 0 of 1,912 trunk nets (R35) |
+| `check-trunk-spacing` | no Metal4 or Metal5 shape of another net (wire, via landing, patch, pin, macro pin, obstruction, grid) within the rule's 0.42 um of a trunk wire, via landing or patch, the trunk's own pin access within 3 um of its cells left out | PASS, 0 places (R35; R32's database: 19) |
+| `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner | PASS, 0.230 / 0.167 / 0.131 ns (R35) |
+| `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.379 (R35) |
+| `views-check` | every hand-off view read back by the tool that consumes it | PASS (R35) |
 
 ## Verification
 
-The testbench (`tb/`) is written from the interface specification against an untimed reference model. Its eleven runs cover the sustained workload, each reset alone and together at the minimum length, register resets at every edge of a bank or code write, resets in test mode, alignment with bursts, the stop, realignment and overflow sweep over a block's closing samples, the bank window, the FIFO contract, result-port stalls, code and repetition limits, the registers and two random runs. The bench also times the first acknowledge after every core reset against the interface specification's earliest edge; on a copy of the RTL whose bridge reset copy is one flop deep (`tests/cases/ack_delay_fault.patch`) it fails, as it must. All runs pass in RTL simulation and in gate simulation of the synthesized and final netlists (R32).
+The testbench (`tb/`) is written from the interface specification against an untimed reference model. Its eleven runs cover the sustained workload, each reset alone and together at the minimum length, register resets at every edge of a bank or code write, resets in test mode, alignment with bursts, the stop, realignment and overflow sweep over a block's closing samples, the bank window, the FIFO contract, result-port stalls, code and repetition limits, the registers and two random runs. The bench also times the first acknowledge after every core reset against the interface specification's earliest edge; on a copy of the RTL whose bridge reset copy is one flop deep (`tests/cases/ack_delay_fault.patch`) it fails, as it must. All runs pass in RTL simulation and in gate simulation of the synthesized and final netlists (R35).
 
 Coverage: 99.74% of lines and 99.71% of branches. The default of two state machines whose codes are all named is excluded with its reason.
 
@@ -135,4 +134,4 @@ RTL freeze: the RTL was frozen at commit 6eb147d. Commit fa4abd7 moves the lane'
 - `doc/integration.rst`: pin order, supplies and the IR figures, clocks and port timing, resets and test, electromigration, and the grade script
 - `doc/design_review.rst`: review cases and the tests or runs that cover them
 - `runs/runs.rst`: the run table and a record of each run
-- `runs/signoff.csv`: the sign-off figures of run R32, written by `signoff run --record`
+- `runs/signoff.csv`: the sign-off figures of run R35, written by `signoff run --record`
