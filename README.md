@@ -8,7 +8,7 @@ The picture is the routed block of run R35 (`flow/image.tcl`): the correlator ar
 
 ## Status
 
-**Signed off: SIGNOFF PASS, and every own check passes, the trunk width and spacing checks included.** Run R35 built commit 1f8fa1c from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r35_trunk_spacing_closed.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: trunk width and layers (0 of 1,912 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report with its 0.30 ns skew bar, floorplan, scan shift, four-state and EM. `signoff/pending` is empty. **Release 2.1 is the commit that adds run R35's figures to `runs/signoff.csv`**, with documents only beside them; its flow files equal 1f8fa1c's. Release 2.0 (commit 363b31d, run R32) is superseded, since the trunk spacing was not measured there and run R35's check finds 19 places under 0.42 um in its database.
+**Signed off: SIGNOFF PASS, and every own check passes, the trunk width and spacing checks included.** Run R35 built commit 1f8fa1c from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r35_trunk_spacing_closed.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: trunk width and layers (0 of 1,912 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report with its 0.30 ns skew bar, floorplan, scan shift, four-state and EM. `signoff/pending` is empty. **Release 2.1 is commit 222fc5b with run R35.** That commit adds R35's figures to `runs/signoff.csv` and changes documents only; its flow files equal 1f8fa1c's. In a fresh clone of 222fc5b at R35's path, with R35's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18. Release 2.0 (commit 363b31d, run R32) is superseded, since the trunk spacing was not measured there and run R35's check finds 19 places under 0.42 um in its database.
 
 The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad session of its own (`flow/trunk_route.tcl`), and copied into the route stage as FIXED wires, each segment with a patch of its own shape so that the detailed router reads it at the rule's width. The router keeps other nets only at the LEF's spacing from a FIXED wire, so each trunk wire, patch and Via4 landing gets an obstruction 0.21 um wider on every side for the block's route, which the last round of the stage removes (runs R34 and R35). Every later antenna round and sizing pass runs in a session of its own on the saved database (`flow/route_round.tcl`). Runs R28 to R31 record the steps to the trunk route.
 
