@@ -35,6 +35,7 @@ module corr_group #(
   (* keep *) logic [7:0] sample_q;
 
   logic             lag_enable;
+  logic             lag_clk;
   logic [3:0]       chip [COUNT + 1];
   logic             start_marker [COUNT + 1];
   logic             end_marker [COUNT + 1];
@@ -63,7 +64,17 @@ module corr_group #(
     sample_q <= issue_q;
   end
 
+  // Gate the lag clocks
+  // One gate serves the whole group, since every lag adds or clears in the
+  // same cycles.
   assign lag_enable = add || clear;
+
+  corr_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (lag_enable),
+    .scan_en   (scan_en),
+    .gated_clk (lag_clk)
+  );
 
   // Chain the lags
   assign chip[0]         = chip_in;
@@ -73,10 +84,8 @@ module corr_group #(
 
   for (genvar l = 0; l < COUNT; l++) begin : gen_lag
     corr_lag u_lag (
-      .clk         (clk),
+      .gated_clk   (lag_clk),
       .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .enable      (lag_enable),
       .clear       (clear),
       .dump_enable (added),
       .sample_i    (sample_i),

@@ -1,11 +1,9 @@
 // Correlator lag
 
 module corr_lag (
-  input  logic         clk,
+  input  logic         gated_clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
-  input  logic         enable,
   input  logic         clear,
   input  logic         dump_enable,
   input  logic [7:0]   sample_i,
@@ -24,21 +22,12 @@ module corr_lag (
   output logic [111:0] dump_data
 );
 
-  logic        gated_clk;
   logic [7:0]  sample_i_offset;
   logic [7:0]  sample_q_offset;
   logic [13:0] sum_i [4];
   logic [13:0] sum_q [4];
   logic [13:0] next_i [4];
   logic [13:0] next_q [4];
-
-  // Gate the sums and the chip register
-  corr_clock_gate u_clock_gate (
-    .clk       (clk),
-    .enable    (enable),
-    .scan_en   (scan_en),
-    .gated_clk (gated_clk)
-  );
 
   // Add or subtract the sample
   // Each add is offset by 128, so the addend (128 + x or 128 - x) is an
