@@ -43,6 +43,8 @@ module corr_group #(
   logic [COUNT-1:0] lag_dump_valid;
   logic [111:0]     lag_dump_data [COUNT];
   logic [111:0]     merge_data;
+  logic             dump_load;
+  logic             dump_clk;
 
   // Register the sample and strobes
   // The keep on each process reaches the flops themselves, because a keep on
@@ -126,7 +128,20 @@ module corr_group #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the dump register
+  // It loads in a dump cycle and in the cycle after, when the merge returns
+  // to zero. Open the gate during the core reset too, so that the first edge
+  // clears the register instead of leaving it unknown until the first dump.
+  assign dump_load = (|lag_dump_valid) || dump_valid || !rst_n;
+
+  corr_clock_gate u_dump_clock_gate (
+    .clk       (clk),
+    .enable    (dump_load),
+    .scan_en   (scan_en),
+    .gated_clk (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
     dump_data <= merge_data;
   end
 
