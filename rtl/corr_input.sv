@@ -3,6 +3,7 @@
 module corr_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        smp_valid,
   input  logic [63:0] smp_data,
@@ -27,6 +28,7 @@ module corr_input (
   logic        beat_valid;
   logic [63:0] beat_data;
 
+  logic        storage_clk;
   logic [63:0] storage [4];
   logic [2:0]  stored;
   logic [1:0]  write_pointer;
@@ -104,10 +106,16 @@ module corr_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      storage[write_pointer] <= beat_data;
-    end
+  // Store the accepted beat
+  corr_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
+    storage[write_pointer] <= beat_data;
   end
 
   // Count arrivals modulo the code period

@@ -5,6 +5,7 @@ module corr_readout #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [1:0]  start_slot,
@@ -41,6 +42,7 @@ module corr_readout #(
   logic        capture;
   logic [7:0]  capture_addr;
 
+  logic        line_clk;
   logic [47:0] line_word [2][4];
   logic [7:0]  line_addr [2];
   logic        line_full [2];
@@ -109,13 +111,18 @@ module corr_readout #(
   assign capture_addr = fetch_addr[READ_LATENCY - 1];
 
   // Fill a line per lag
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int t = 0; t < 4; t++) begin
-        line_word[write_line][t] <= {rd_data_q[t], rd_data_i[t]};
-      end
-      line_addr[write_line] <= capture_addr;
+  corr_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    for (int t = 0; t < 4; t++) begin
+      line_word[write_line][t] <= {rd_data_q[t], rd_data_i[t]};
     end
+    line_addr[write_line] <= capture_addr;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

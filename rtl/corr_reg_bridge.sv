@@ -5,6 +5,7 @@ module corr_reg_bridge (
   input  logic        rst_reg_n,
   input  logic        rst_core_pin_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -51,6 +52,7 @@ module corr_reg_bridge (
   logic [7:0]  held_addr;
   logic [31:0] held_wdata;
   logic [31:0] held_rdata;
+  logic        rdata_clk;
 
   // Follow the core reset in clk_reg
   corr_reset_sync u_core_reset_copy (
@@ -195,10 +197,16 @@ module corr_reg_bridge (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if ((core_state == CORE_BUSY) && access_done) begin
-      held_rdata <= access_rdata;
-    end
+  // Hold the read data for the host
+  corr_clock_gate u_clock_gate (
+    .clk       (clk_core),
+    .enable    ((core_state == CORE_BUSY) && access_done),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    held_rdata <= access_rdata;
   end
 
 endmodule

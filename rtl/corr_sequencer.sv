@@ -5,6 +5,7 @@ module corr_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        run,
   input  logic [4:0]  code_len,
@@ -123,6 +124,7 @@ module corr_sequencer #(
   logic        word_zero_valid;
   logic [31:0] word_current;
   logic [31:0] word_next;
+  logic        next_clk;
   logic        next_valid;
   logic [7:0]  next_address;
   logic [7:0]  last_word;
@@ -454,10 +456,18 @@ module corr_sequencer #(
     end else if (issue_take && (position_now[2:0] == 3'd7)) begin
       word_current <= word_next;
     end
+  end
 
-    if (prefetch_pipe[2]) begin
-      word_next <= code_mem_rdata;
-    end
+  // Load the prefetched word
+  corr_clock_gate u_next_clock_gate (
+    .clk       (clk),
+    .enable    (prefetch_pipe[2]),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    word_next <= code_mem_rdata;
   end
 
   // Queue finished slots for the readout

@@ -145,6 +145,7 @@ module hoodoo_corr #(
     .rst_reg_n      (reg_rst_n),
     .rst_core_pin_n (rst_core_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -202,6 +203,7 @@ module hoodoo_corr #(
   corr_input u_input (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .smp_valid       (smp_valid),
     .smp_data        (smp_data),
     .period_start    (period_start),
@@ -224,6 +226,7 @@ module hoodoo_corr #(
   ) u_sequencer (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .run               (run),
     .code_len          (code_len),
     .repeat_count      (repeat_count),
@@ -305,6 +308,7 @@ module hoodoo_corr #(
   ) u_lane0 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .dump_valid   (dump_valid),
     .dump_i       (dump_data[13:0]),
     .dump_q       (dump_data[27:14]),
@@ -330,6 +334,7 @@ module hoodoo_corr #(
   ) u_lane1 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .dump_valid   (dump_valid),
     .dump_i       (dump_data[41:28]),
     .dump_q       (dump_data[55:42]),
@@ -355,6 +360,7 @@ module hoodoo_corr #(
   ) u_lane2 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .dump_valid   (dump_valid),
     .dump_i       (dump_data[69:56]),
     .dump_q       (dump_data[83:70]),
@@ -380,6 +386,7 @@ module hoodoo_corr #(
   ) u_lane3 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .dump_valid   (dump_valid),
     .dump_i       (dump_data[97:84]),
     .dump_q       (dump_data[111:98]),
@@ -406,6 +413,7 @@ module hoodoo_corr #(
   ) u_readout (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .start      (readout_start),
     .start_slot (readout_slot),
     .rd_grant   (rd_grant[0]),
