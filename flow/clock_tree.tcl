@@ -63,13 +63,13 @@ set ::keepouts $keepouts
 set ::core $core
 
 # Collect the sinks of the core clock
-# Each lag's registers spread over the whole area of its group, about 1 mm by
-# 0.35 mm, so a lag's tree is several levels deeper than a tap's. The lag
-# clock gates therefore skip the lower H-tree levels. Each gate moves to the
-# middle of its registers, and the gates of one group share a feeder buffer on
-# the H-tree node of level CLOCK_GATE_LEVEL. The feeder line has a repeater at
-# least every CLOCK_FEEDER_SPACING_UM, since a single buffer over 1 mm of it
-# gave a 0.48 ns transition at slow.
+# A group's lag registers spread over the whole area of the group, about 1 mm
+# by 0.35 mm, so the tree below a clock gate is several levels deeper than a
+# tap's. The clock gates therefore skip the lower H-tree levels. Each gate
+# moves to the middle of its registers, and the gates of one group or unit
+# share a feeder buffer on the H-tree node of level CLOCK_GATE_LEVEL. The
+# feeder line has a repeater at least every CLOCK_FEEDER_SPACING_UM, since a
+# single buffer over 1 mm of it gave a 0.48 ns transition at slow.
 set gates {}
 set sinks {}
 foreach iterm [$root_net getITerms] {
@@ -217,15 +217,20 @@ set ::gate_nodes {}
 set ::node_count 0
 build_node 0 0 $columns 0 $rows $trunk_net clk_core_h
 
-# Feed the clock gates of each group from their H-tree node
+# Feed the clock gates of each group or unit from their H-tree node
+# The gates of one lag group, or of one unit such as a lane, share a feeder
+# line, named by the group's number or by the unit.
 array unset group_gates
 foreach gate $gates {
-  if {![regexp {gen_group\\?\[([0-9]+)\\?\]} [$gate getName] -> group]} {
-    utl::error FLW 940 "cts: clock gate [$gate getName] is in no group"
+  if {[regexp {gen_group\\?\[([0-9]+)\\?\]} [$gate getName] -> group]} {
+    lappend group_gates($group) $gate
+  } elseif {[regexp {^(u_[a-z]+[0-9]*)\.} [$gate getName] -> unit]} {
+    lappend group_gates(_$unit) $gate
+  } else {
+    utl::error FLW 940 "cts: clock gate [$gate getName] is in no group or unit"
   }
-  lappend group_gates($group) $gate
 }
-foreach group [lsort -integer [array names group_gates]] {
+foreach group [lsort [array names group_gates]] {
   set sum_x 0
   set sum_y 0
   foreach gate $group_gates($group) {
