@@ -64,12 +64,12 @@ set ::core $core
 
 # Collect the sinks of the core clock
 # A group's lag registers spread over the whole area of the group, about 1 mm
-# by 0.35 mm, so the tree below a clock gate is several levels deeper than a
-# tap's. The clock gates therefore skip the lower H-tree levels. Each gate
-# moves to the middle of its registers, and the gates of one group or unit
-# share a feeder buffer on the H-tree node of level CLOCK_GATE_LEVEL. The
-# feeder line has a repeater at least every CLOCK_FEEDER_SPACING_UM, since a
-# single buffer over 1 mm of it gave a 0.48 ns transition at slow.
+# by 0.35 mm, so the tree below a group's clock gate is several levels deeper
+# than a tap's. The group gates therefore skip the lower H-tree levels. Each
+# gate moves to the middle of its registers, and the gates of one group share a
+# feeder buffer on the H-tree node of level CLOCK_GATE_LEVEL. The feeder line
+# has a repeater at least every CLOCK_FEEDER_SPACING_UM, since a single buffer
+# over 1 mm of it gave a 0.48 ns transition at slow.
 set gates {}
 set sinks {}
 foreach iterm [$root_net getITerms] {
@@ -127,9 +127,13 @@ foreach iterm $sinks {
   }
   lappend ::region_sinks([join [region_of $x $y] ,]) [list $iterm $x $y]
 }
+array unset ::region_unit_gates
 foreach gate $gates {
   lassign [$gate getLocation] x y
   lappend ::region_gates([join [region_of $x $y] ,]) $gate
+  if {![regexp {gen_group\\?\[} [$gate getName]]} {
+    lappend ::region_unit_gates([join [region_of $x $y] ,]) $gate
+  }
 }
 
 # Place a tree buffer and give it an output net
@@ -170,6 +174,11 @@ proc build_node {level c0 c1 r0 r1 input_net name} {
   set y [expr {round([$::core yMin] + ($r0 + $r1) / 2.0 * $::region_height)}]
   set master [expr {$level < $::env(CLOCK_HTREE_STRONG_LEVELS) ? $::env(CLOCK_HTREE_STRONG_BUFFER) : $::env(CLOCK_HTREE_BUFFER)}]
   if {$c1 - $c0 == 1 && $r1 - $r0 == 1} {
+    if {[info exists ::region_unit_gates($c0,$r0)]} {
+      foreach gate $::region_unit_gates($c0,$r0) {
+        [$gate findITerm CLK] connect $input_net
+      }
+    }
     if {![info exists ::region_sinks($c0,$r0)]} {
       return
     }
@@ -217,20 +226,19 @@ set ::gate_nodes {}
 set ::node_count 0
 build_node 0 0 $columns 0 $rows $trunk_net clk_core_h
 
-# Feed the clock gates of each group or unit from their H-tree node
-# The gates of one lag group, or of one unit such as a lane, share a feeder
-# line, named by the group's number or by the unit.
+# Feed the clock gates of each group from their H-tree node
+# The other clock gates, in the lanes, readout, input, sequencer and bridge,
+# take the place of a tap: each hangs on the node above the tap of its region,
+# since a feeder line from level 1 would have to go round the bank columns.
 array unset group_gates
 foreach gate $gates {
   if {[regexp {gen_group\\?\[([0-9]+)\\?\]} [$gate getName] -> group]} {
     lappend group_gates($group) $gate
-  } elseif {[regexp {^(u_[a-z]+[0-9]*)\.} [$gate getName] -> unit]} {
-    lappend group_gates(_$unit) $gate
-  } else {
-    utl::error FLW 940 "cts: clock gate [$gate getName] is in no group or unit"
+  } elseif {[[$gate findITerm CLK] getNet] eq "NULL"} {
+    utl::error FLW 940 "cts: clock gate [$gate getName] is in no group and not on the H-tree"
   }
 }
-foreach group [lsort [array names group_gates]] {
+foreach group [lsort -integer [array names group_gates]] {
   set sum_x 0
   set sum_y 0
   foreach gate $group_gates($group) {
@@ -264,7 +272,7 @@ foreach group [lsort [array names group_gates]] {
   }
   lappend ::feeder_nets [$feeder_net getName]
 }
-puts "cts: H-tree of $levels levels, [expr {$::node_count + 1}] trunk buffers, [llength $::tap_nets] taps, [llength $sinks] sinks, [llength $gates] clock gates moved and fed from level $::env(CLOCK_GATE_LEVEL)"
+puts "cts: H-tree of $levels levels, [expr {$::node_count + 1}] trunk buffers, [llength $::tap_nets] taps, [llength $sinks] sinks, [llength $gates] clock gates moved, [array size group_gates] groups of them fed from level $::env(CLOCK_GATE_LEVEL)"
 
 # Build the leaf trees below the taps, the clock gates and the register clock
 set leaf_nets $::tap_nets
