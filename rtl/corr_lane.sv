@@ -5,7 +5,6 @@ module corr_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        dump_valid,
   input  logic [13:0] dump_i,
@@ -44,7 +43,6 @@ module corr_lane #(
   logic        take_window;
   logic        window_busy;
   logic [23:0] window_value;
-  logic        window_clk;
 
   logic        in_valid;
   logic        in_read;
@@ -53,7 +51,6 @@ module corr_lane #(
   logic        in_rail_q;
   logic        in_window;
   logic        in_finish;
-  logic        in_clk;
   logic [7:0]  in_addr;
   logic [13:0] in_dump_i;
   logic [13:0] in_dump_q;
@@ -65,7 +62,6 @@ module corr_lane #(
   logic        access_rail_q;
   logic        access_window;
   logic        access_finish;
-  logic        access_clk;
   logic [7:0]  access_addr;
   logic [13:0] access_dump_i;
   logic [13:0] access_dump_q;
@@ -89,7 +85,6 @@ module corr_lane #(
   logic        store_rail_q;
   logic        store_window;
   logic        store_finish;
-  logic        store_clk;
   logic [7:0]  store_addr;
   logic [23:0] store_sum_i;
   logic [23:0] store_sum_q;
@@ -141,20 +136,12 @@ module corr_lane #(
     end
   end
 
-  // Load the address and operands
-  corr_clock_gate u_in_clock_gate (
-    .clk       (clk),
-    .enable    (take_dump || take_window),
-    .scan_en   (scan_en),
-    .gated_clk (in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
+  always_ff @(posedge clk) begin
     if (take_dump) begin
       in_addr   <= {tag_slot, tag_lag};
       in_dump_i <= dump_i;
       in_dump_q <= dump_q;
-    end else begin
+    end else if (take_window) begin
       in_addr <= win_addr;
     end
   end
@@ -162,19 +149,14 @@ module corr_lane #(
   // Hold the window operand
   // A read adds zero, so its word passes the adder unchanged into the store
   // stage and is returned from there.
-  corr_clock_gate u_window_clock_gate (
-    .clk       (clk),
-    .enable    (take_window),
-    .scan_en   (scan_en),
-    .gated_clk (window_clk)
-  );
-
-  always_ff @(posedge window_clk) begin
-    case (win_op)
-      WINDOW_WRITE: window_value <= win_wdata;
-      WINDOW_ADD:   window_value <= {{10{win_wdata[13]}}, win_wdata[13:0]};
-      default:      window_value <= 24'd0;
-    endcase
+  always_ff @(posedge clk) begin
+    if (take_window) begin
+      case (win_op)
+        WINDOW_WRITE: window_value <= win_wdata;
+        WINDOW_ADD:   window_value <= {{10{win_wdata[13]}}, win_wdata[13:0]};
+        default:      window_value <= 24'd0;
+      endcase
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,17 +195,12 @@ module corr_lane #(
     end
   end
 
-  corr_clock_gate u_access_clock_gate (
-    .clk       (clk),
-    .enable    (in_valid),
-    .scan_en   (scan_en),
-    .gated_clk (access_clk)
-  );
-
-  always_ff @(posedge access_clk) begin
-    access_addr   <= in_addr;
-    access_dump_i <= in_dump_i;
-    access_dump_q <= in_dump_q;
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      access_addr   <= in_addr;
+      access_dump_i <= in_dump_i;
+      access_dump_q <= in_dump_q;
+    end
   end
 
   // Wait for the word at the macro pins
@@ -283,17 +260,12 @@ module corr_lane #(
     end
   end
 
-  corr_clock_gate u_store_clock_gate (
-    .clk       (clk),
-    .enable    (add_valid),
-    .scan_en   (scan_en),
-    .gated_clk (store_clk)
-  );
-
-  always_ff @(posedge store_clk) begin
-    store_addr  <= access_addr;
-    store_sum_i <= sum_i;
-    store_sum_q <= sum_q;
+  always_ff @(posedge clk) begin
+    if (add_valid) begin
+      store_addr  <= access_addr;
+      store_sum_i <= sum_i;
+      store_sum_q <= sum_q;
+    end
   end
 
   assign write_en_i = store_write && store_rail_i;

@@ -308,7 +308,6 @@ module hoodoo_corr #(
   ) u_lane0 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .dump_valid   (dump_valid),
     .dump_i       (dump_data[13:0]),
     .dump_q       (dump_data[27:14]),
@@ -334,7 +333,6 @@ module hoodoo_corr #(
   ) u_lane1 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .dump_valid   (dump_valid),
     .dump_i       (dump_data[41:28]),
     .dump_q       (dump_data[55:42]),
@@ -360,7 +358,6 @@ module hoodoo_corr #(
   ) u_lane2 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .dump_valid   (dump_valid),
     .dump_i       (dump_data[69:56]),
     .dump_q       (dump_data[83:70]),
@@ -386,7 +383,6 @@ module hoodoo_corr #(
   ) u_lane3 (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .dump_valid   (dump_valid),
     .dump_i       (dump_data[97:84]),
     .dump_q       (dump_data[111:98]),
