@@ -121,8 +121,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
 export GRT_ADJUST_VERTICAL = 0.12
 export GRT_ADJUST_HORIZONTAL = 0.25
 # Any overflow stops the stage. Run R12 routed with none after the tenth
-# iteration, once the center channel was widened.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+# iteration, once the center channel was widened. Run R38 stopped on 2
+# overflows left after the tenth, in two gcells at the west end of the lane 1
+# channel, and routed with none after the eleventh.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # Repair slew, capacitance, setup and hold on global routing parasitics. This
 # was skipped in run R08, whose overflow made each incremental route too slow,
 # and left 949 slew misses.
