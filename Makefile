@@ -254,7 +254,12 @@ VIEWS_MODES = func shift
 VIEWS_CHECK = build/views_check
 VIEWS_FAULT = build/views_fault
 
-.PHONY: check-em check-em-fault views views-check views-check-fault
+.PHONY: power-breakdown check-em check-em-fault views views-check views-check-fault
+
+# Break the sign-off power down by unit and clock tree level
+power-breakdown:
+	SIGNOFF_OUT=$(SIGNOFF_OUT) POWER_ODB=build/flow/results/6_final.odb POWER_OUT=build/power \
+	  openroad -python -exit -no_init scripts/power_breakdown.py
 
 # Compare the grid currents of the sign-off run with the LEF limits
 check-em:
