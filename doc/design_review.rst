@@ -20,6 +20,20 @@ The placer rejected the region (run R18), and the same cells gathered into
 the same 240 um after global placement overflowed the global route (runs R19
 and R21), so the flow leaves the lane adders where the placer puts them.
 
+The clock gating for power (one gate per lag group, a gate on each group's
+dump registers, and gates on the register banks of the readout, input,
+lanes, sequencer and bridge that load on events) was reviewed the same way
+before its run, from the requirements, the specification and the change
+itself; its row is PG-1. The review found no fault in the function. It
+compared the old and the new RTL in lockstep at every port and on the dump
+bus over random traffic, register accesses and resets alone and together,
+ran the testbench's runs and the four-state check on the change, and worked
+through scan shift and capture, the dump register after reset, the crossing
+of the bridge's read data into ``clk_reg``, gate hold, and the setup of the
+lag, dump and lane enables against their gates' early clocks. It did not
+check the power figure or the skew of the larger group trees, which need a
+built tree.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 30 25
@@ -335,3 +349,16 @@ and R21), so the flow leaves the lane adders where the placer puts them.
        to 119 um off their pins. No region or gathering is left, and the
        capture flops are placed at their pins after global placement.
      - Runs R18 and R19
+   * - PG-1
+     - The lane gates cannot be fed along the feeder line planned for them.
+       No Metal4 track crosses a bank from north to south, so each lane's
+       line from the level-1 node must go round its bank column, about
+       700 to 970 um for a line planned at 380 to 400 um with one repeater,
+       over the 0.4 ns transition limit.
+     - Moderate
+     - Gates outside the lag groups hang on the H-tree node above the tap of
+       their region, in the place of a tap. The lane banks themselves were
+       left ungated after trial R37, where their registers lay on both sides
+       of a bank and one gated tree ended 0.6 ns late on global-route
+       parasitics.
+     - Trials R36 and R37, run R38

@@ -111,8 +111,8 @@ The array uses the transposed form. Every issued sample is broadcast to every
 lag through the group broadcast registers, and the chips shift from lag l to
 lag l + 1 once per sample, so lag l meets sample n with chip n - l. Each lag
 holds eight 14-bit running sums (four transmitters, I and Q) and adds the
-sample or its negation in one cycle. Each lag has its own clock gate, enabled
-in the cycle of a sample add.
+sample or its negation in one cycle. The eight lags of a group share one
+clock gate, enabled in the cycles of a sample add or a clear.
 
 Three markers travel with the chips:
 
@@ -468,11 +468,15 @@ are left out. The three upper levels use sg13g2_buf_16 and the lower ones
 sg13g2_buf_8. A node that falls inside a macro keep-out moves to the nearest
 free edge of it.
 
-The registers of one lag spread over the area of its group, about 1 mm by
-0.35 mm, so a lag's tree below its clock gate is deeper than a tap's. Each lag
-clock gate is therefore moved to the middle of its registers, and the gates of
-one group are fed from the first H-tree level through a line of sg13g2_buf_16
-repeaters at most 400 um apart, which skips the five lower levels. The tree builder then adds a leaf tree below each gate.
+The lag registers of a group spread over its area, about 1 mm by 0.35 mm,
+so the tree below the group's lag gate is deeper than a tap's. The group's
+lag gate and dump gate are therefore moved to the middle of their registers
+and fed from the first H-tree level through a line of sg13g2_buf_16
+repeaters at most 400 um apart, which skips the five lower levels. The other
+clock gates (readout, input, sequencer and bridge) hang on the H-tree node
+above the tap of their region, in the place of a tap, since a line from the
+first level would have to go round the bank columns. The tree builder then
+adds a leaf tree below each gate.
 
 The leaf trees still end at different depths. After the tree is built, the
 flow measures the latest register arrival of every leaf tree at slow on
@@ -645,23 +649,80 @@ per rail at full load is its own drop from those pins. The grid must also meet
 the PDK's DC electromigration limits. Fill uses plain fill cells and no
 decoupling cells.
 
-The power was estimated at about 100 mW before any run. The sign-off power
-of run R32, taken at typical with the activity of the sustained workload, is
-118.6 mW (run R13: 118.2 mW), and the grid is judged against that figure. The clock network takes
-nearly half of it.
+The power was estimated at about 100 mW before any run. Release 2.1 (run
+R35) signs off at 118.6 mW at typical with the activity of the sustained
+workload, and the clock network takes nearly half of it. The tables below
+break that figure down (``make power-breakdown``, which splits the sign-off
+power report by unit and by clock tree level). Registers count in their unit
+by name, and every other cell in the unit of most of the registers that its
+output reaches, so about 0.4 mW of tied cells is placed by name order.
 
-=====================  ==========
-Group                  Run R32
-=====================  ==========
-Clock network          56.2 mW
-Sequential cells       39.8 mW
-Combinational cells    17.6 mW
-SRAM macros            5.0 mW
-Total                  118.6 mW
-=====================  ==========
+=====================================  ==========
+Unit, run R35                          Power
+=====================================  ==========
+Clock network                          56.1 mW
+Array lags (five groups of eight)      33.1 mW
+Array group and top level              6.5 mW
+Lane datapaths (four)                  6.8 mW
+Lane banks (eight SRAMs and their      6.5 mW
+capture registers)
+Readout                                3.1 mW
+Input                                  2.2 mW
+Sequencer                              1.8 mW
+Registers and bridge                   2.0 mW
+Code memory                            0.4 mW
+Total                                  118.6 mW
+=====================================  ==========
 
-Leakage is 0.02 mW of the total. The activity comes from a simulation without
-cell delays, so glitch power is left out.
+=======================================  ======  ==========  ==========
+Clock level, run R35                     Nets    Power       Wire
+=======================================  ======  ==========  ==========
+Root, H-tree and taps                    121     2.2 mW      2.5 pF
+Gate feeders and clock gates             51      0.7 mW      0.7 pF
+Balancing delay cells                    482     1.9 mW      0.5 pF
+Tap leaf trees, upper and leaf nets      850     24.2 mW     12.7 pF
+Lag leaf trees, upper and leaf nets      2,312   26.7 mW     40.6 pF
+Dummy loads, ``clk_reg`` tree            30      0.5 mW      0.6 pF
+=======================================  ======  ==========  ==========
+
+Of the ``clk_core`` register clock pins, 3,220 (17 of them SRAM clock pins)
+see every edge and 4,755 are behind the 40 lag clock gates, which open in
+41% of the cycles of the workload. The register cells themselves take
+37.1 mW, most of it at their clock pins. The lag trees cost more per pin
+than the tap trees although their gates are mostly closed, because the
+eight lags of a group are placed interleaved over the whole group area and
+each lag's gate had a tree of its own over that area (an average of 461 um
+of wire from gate to register, six levels deep).
+
+Power recovery
+--------------
+
+The changes were chosen from those tables, each with its estimate at about
+12 uW per register at full rate (4.7 uW at the clock pin and 7.5 uW of tree):
+
+* The eight lags of a group add and clear in the same cycles, so they share
+  one clock gate. Five trees replace forty overlapping ones (estimate 10 to
+  13 mW).
+* Each group's dump registers (112) loaded the merged dumps in every cycle,
+  although the merge changes only in a dump cycle and the one after it. They
+  get a gate of their own, open in those cycles and during the core reset,
+  so that they hold the same value in every cycle as before (about 6 mW).
+* The readout lines (400 registers, loaded in 4% of the cycles), the input
+  FIFO storage (256, 12.5%), the sequencer's next code word (32, 6%) and the
+  bridge's read data (32, on register accesses only) get a gate each, with
+  the bank's old load condition as the enable and no hold multiplexer (about
+  8 mW).
+* The lane register banks stay ungated. Their registers lie on both sides of
+  a bank macro, so a gated tree has to go round the bank, and in trial R37
+  such a tree ended 0.6 ns after the others on global-route parasitics.
+
+The clock gates of the lag groups are fed from the first H-tree level, as
+before. Each other gate hangs on the H-tree node above the tap of its region,
+in the place of a tap. The clock tree of trial R37 was estimated at 88.5 mW
+with the lane gates, against 118.3 mW for run R32's tree on the same
+placement parasitics and workload activity; the estimates are marked as such
+because the activity of the renamed combinational cells is propagated, not
+simulated.
 
 Grid sizing
 -----------
