@@ -35,6 +35,7 @@ module corr_group #(
   (* keep *) logic [7:0] sample_q;
 
   logic             lag_enable;
+  logic             lag_clk;
   logic [3:0]       chip [COUNT + 1];
   logic             start_marker [COUNT + 1];
   logic             end_marker [COUNT + 1];
@@ -42,6 +43,8 @@ module corr_group #(
   logic [COUNT-1:0] lag_dump_valid;
   logic [111:0]     lag_dump_data [COUNT];
   logic [111:0]     merge_data;
+  logic             dump_load;
+  logic             dump_clk;
 
   // Register the sample and strobes
   // The keep on each process reaches the flops themselves, because a keep on
@@ -63,7 +66,17 @@ module corr_group #(
     sample_q <= issue_q;
   end
 
+  // Gate the lag clocks
+  // One gate serves the whole group, since every lag adds or clears in the
+  // same cycles.
   assign lag_enable = add || clear;
+
+  corr_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (lag_enable),
+    .scan_en   (scan_en),
+    .gated_clk (lag_clk)
+  );
 
   // Chain the lags
   assign chip[0]         = chip_in;
@@ -73,10 +86,8 @@ module corr_group #(
 
   for (genvar l = 0; l < COUNT; l++) begin : gen_lag
     corr_lag u_lag (
-      .clk         (clk),
+      .gated_clk   (lag_clk),
       .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .enable      (lag_enable),
       .clear       (clear),
       .dump_enable (added),
       .sample_i    (sample_i),
@@ -117,7 +128,20 @@ module corr_group #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the dump register
+  // It loads in a dump cycle and in the cycle after, when the merge returns
+  // to zero. Open the gate during the core reset too, so that the first edge
+  // clears the register instead of leaving it unknown until the first dump.
+  assign dump_load = (|lag_dump_valid) || dump_valid || !rst_n;
+
+  corr_clock_gate u_dump_clock_gate (
+    .clk       (clk),
+    .enable    (dump_load),
+    .scan_en   (scan_en),
+    .gated_clk (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
     dump_data <= merge_data;
   end
 

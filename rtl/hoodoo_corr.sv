@@ -145,6 +145,7 @@ module hoodoo_corr #(
     .rst_reg_n      (reg_rst_n),
     .rst_core_pin_n (rst_core_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -202,6 +203,7 @@ module hoodoo_corr #(
   corr_input u_input (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .smp_valid       (smp_valid),
     .smp_data        (smp_data),
     .period_start    (period_start),
@@ -224,6 +226,7 @@ module hoodoo_corr #(
   ) u_sequencer (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .run               (run),
     .code_len          (code_len),
     .repeat_count      (repeat_count),
@@ -406,6 +409,7 @@ module hoodoo_corr #(
   ) u_readout (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .start      (readout_start),
     .start_slot (readout_slot),
     .rd_grant   (rd_grant[0]),
