@@ -419,3 +419,36 @@ stood before their first commit (c440b7a).
      - 0 router markers, DRC 0, LVS clean
      - 1,198,834 cells, 819,622 macros
      - r35_trunk_spacing_closed.rst
+   * - R36
+     - 243a7c6 (clock gating, a feeder line per unit), six threads
+     - 40
+     - global route (trial); estimate after the tree 89.2 mW
+     - -0.14 at global route
+     - n/a
+     - +0.06
+     - 0
+     - not routed; leaf tree spread 0.38 ns after the balance
+     - n/a
+     - r36_clock_gating_trials.rst
+   * - R37
+     - 8d92988 (unit gates in the place of a tap), six threads
+     - 40
+     - global route (trial); estimate after the tree 88.5 mW
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not routed; leaf tree spread 0.48 ns after the balance
+     - n/a
+     - r36_clock_gating_trials.rst
+   * - R38
+     - 89d4342 from an empty folder (lane banks ungated)
+     - 40
+     - global route, stopped on 2 overflows; repeated with 30 iterations
+     - -0.254 at global route (repeat)
+     - -3.45
+     - +0.11
+     - 2, then 0 with 30 iterations
+     - not routed
+     - n/a
+     - r38_gated_grt_stop.rst
