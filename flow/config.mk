@@ -71,7 +71,7 @@ export READOUT_CORRIDOR_UM = 20
 # The placement improver moves fenced cells out of their region
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = flow/capture_flops.tcl
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
