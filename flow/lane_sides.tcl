@@ -19,9 +19,9 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_center [expr {([$core xMin] + [$core xMax]) / 2}]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set moved(west) 0
-set moved(east) 0
-set farthest 0.0
+set lane_moved(west) 0
+set lane_moved(east) 0
+set lane_farthest 0.0
 set lane_cells 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_lane([0-3])[./]} [$inst getName] -> lane]} {
@@ -43,12 +43,12 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  set farthest [expr {max($farthest, abs($x - $new_x) / double($dbu))}]
+  set lane_farthest [expr {max($lane_farthest, abs($x - $new_x) / double($dbu))}]
   $inst setLocation $new_x $y
-  incr moved($side)
+  incr lane_moved($side)
 }
 if {$lane_cells == 0} {
   utl::error FLW 916 "lane_sides: no lane cells found"
 }
 puts [format "lane_sides: %d lane 0 and 1 cells moved west of x = %.1f um, %d lane 2 and 3 cells east of it, farthest by %.1f um (%d lane cells)" \
-  $moved(west) [expr {$core_center / double($dbu)}] $moved(east) $farthest $lane_cells]
+  $lane_moved(west) [expr {$core_center / double($dbu)}] $lane_moved(east) $lane_farthest $lane_cells]
