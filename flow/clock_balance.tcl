@@ -10,7 +10,7 @@
 set block [ord::get_db_block]
 
 # Find the root of the leaf tree above a sink
-# A root is an H-tree tap buffer or a lag clock gate, or in the leaf passes
+# A root is an H-tree tap buffer, a lane tap or a clock gate, or in the leaf passes
 # the buffer that drives the register.
 proc leaf_root {inst leaf} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -39,7 +39,7 @@ proc leaf_root {inst leaf} {
     if {[string match *lgcp* $name]} {
       return $driver
     }
-    if {[string match clk_core_h* [$driver getName]]} {
+    if {[string match clk_core_h* [$driver getName]] || [string match clk_core_lane* [$driver getName]]} {
       return $driver
     }
     set inst $driver

@@ -102,6 +102,95 @@ foreach gate $gates {
   }
 }
 
+# Give each lane's registers in its bank band a tap of their own
+# A lane's registers stand in its channel between its two banks and beside
+# them, about 880 by 370 um, which spans six regions of the grid and crosses
+# the splits of levels 2 and 5 (lane 0 and lane 1) and, when the placer
+# draws a cell east of the core center, the root's. On the region taps, the
+# lane's own paths shared only the upper levels with their capture clock:
+# lane 0's Q add, from add_window to store_sum_q, hung on two taps below
+# level 2 with 0.29 ns between launch and capture after the late derate, and
+# ended at -0.25 ns after the global route (run R40). Each lane's sinks in the
+# band of its banks, its registers and its banks' clock pins, get one tap at
+# their middle, hung on the H-tree node above the tap of that region like a
+# unit clock gate, and the tree builder builds one leaf tree below it. The
+# band has no bank between its sinks and the tap but the lane's own two, so
+# the tree goes round no macro on its way (the fault of review row PG-1).
+# The lane's registers north of the band, in the center channel, stay on
+# their region taps.
+array unset lane_band
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_lane([0-3])[./]u_bank_[iq][./]macro$} [$inst getName] -> lane]} {
+    set box [$inst getBBox]
+    if {[info exists lane_band($lane)]} {
+      lassign $lane_band($lane) y0 y1
+      set lane_band($lane) [list [expr {min($y0, [$box yMin])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      set lane_band($lane) [list [$box yMin] [$box yMax]]
+    }
+  }
+}
+if {[array size lane_band] != 4} {
+  utl::error FLW 941 "cts: found the banks of [array size lane_band] lanes, expected 4"
+}
+array unset lane_sinks
+set kept_sinks {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[regexp {^u_lane([0-3])[./]} [$inst getName] -> lane]} {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+    } else {
+      set box [$inst getBBox]
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign $lane_band($lane) y0 y1
+    if {$y >= $y0 && $y <= $y1} {
+      lappend lane_sinks($lane) [list $iterm $x $y]
+      continue
+    }
+  }
+  lappend kept_sinks $iterm
+}
+set lane_sink_count [expr {[llength $sinks] - [llength $kept_sinks]}]
+set sinks $kept_sinks
+set lane_taps {}
+foreach lane [lsort [array names lane_sinks]] {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $lane_sinks($lane) {
+    incr sum_x [lindex $entry 1]
+    incr sum_y [lindex $entry 2]
+  }
+  set count [llength $lane_sinks($lane)]
+  lassign [clear_of_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
+  set master [[ord::get_db] findMaster $::env(CLOCK_HTREE_BUFFER)]
+  set tap [odb::dbInst_create $block $master clk_core_lane$lane]
+  $tap setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $tap setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_core_lane${lane}_net]
+  $net setSigType CLOCK
+  [$tap findITerm X] connect $net
+  foreach entry $lane_sinks($lane) {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend lane_taps $tap
+  puts [format "cts: lane %d tap at x = %.1f um, y = %.1f um, %d sinks" $lane [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] $count]
+}
+
+# The clock input of a clock gate or a lane tap
+proc clock_input {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm A]
+  }
+  return $iterm
+}
+
 # Sort the sinks into regions
 proc region_of {x y} {
   set column [expr {int(($x - [$::core xMin]) / $::region_width)}]
@@ -134,6 +223,11 @@ foreach gate $gates {
   if {![regexp {gen_group\\?\[} [$gate getName]]} {
     lappend ::region_unit_gates([join [region_of $x $y] ,]) $gate
   }
+}
+foreach tap $lane_taps {
+  lassign [$tap getLocation] x y
+  lappend ::region_gates([join [region_of $x $y] ,]) $tap
+  lappend ::region_unit_gates([join [region_of $x $y] ,]) $tap
 }
 
 # Place a tree buffer and give it an output net
@@ -176,7 +270,7 @@ proc build_node {level c0 c1 r0 r1 input_net name} {
   if {$c1 - $c0 == 1 && $r1 - $r0 == 1} {
     if {[info exists ::region_unit_gates($c0,$r0)]} {
       foreach gate $::region_unit_gates($c0,$r0) {
-        [$gate findITerm CLK] connect $input_net
+        [clock_input $gate] connect $input_net
       }
     }
     if {![info exists ::region_sinks($c0,$r0)]} {
@@ -272,10 +366,16 @@ foreach group [lsort -integer [array names group_gates]] {
   }
   lappend ::feeder_nets [$feeder_net getName]
 }
-puts "cts: H-tree of $levels levels, [expr {$::node_count + 1}] trunk buffers, [llength $::tap_nets] taps, [llength $sinks] sinks, [llength $gates] clock gates moved, [array size group_gates] groups of them fed from level $::env(CLOCK_GATE_LEVEL)"
+puts "cts: H-tree of $levels levels, [expr {$::node_count + 1}] trunk buffers, [llength $::tap_nets] taps, [llength $sinks] sinks, [llength $lane_taps] lane taps with $lane_sink_count sinks, [llength $gates] clock gates moved, [array size group_gates] groups of them fed from level $::env(CLOCK_GATE_LEVEL)"
 
 # Build the leaf trees below the taps, the clock gates and the register clock
 set leaf_nets $::tap_nets
+foreach tap $lane_taps {
+  if {[[$tap findITerm A] getNet] eq "NULL"} {
+    utl::error FLW 942 "cts: lane tap [$tap getName] is not on the H-tree"
+  }
+  lappend leaf_nets [[[$tap findITerm X] getNet] getName]
+}
 # Rename the gated nets, since the tree builder takes the net list as one
 # string and cannot find names with escaped brackets in it.
 set index 0
