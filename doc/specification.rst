@@ -478,6 +478,25 @@ above the tap of their region, in the place of a tap, since a line from the
 first level would have to go round the bank columns. The tree builder then
 adds a leaf tree below each gate.
 
+A lane's registers stand in its channel between its two banks and beside
+the banks, over about 880 um by 370 um, which covers six regions of the grid
+and crosses the split of the second level. On the region taps, the lane's
+own paths shared only the upper levels of the tree with their capture clock:
+on the global route of run R40 the lane 0 Q add, from ``add_window`` to
+``store_sum_q``, hung on two taps below the second level, with 0.29 ns
+between launch and capture after the late derate, and ended 0.25 ns short at
+slow. Each lane therefore has a tap of its own (``clk_core_lane0`` to
+``clk_core_lane3``, sg13g2_buf_8) for its sinks in the band of its banks,
+from the bottom of its lower bank to the top of its upper bank: its
+registers there and the clock pins of its two banks. The tap stands at the
+middle of those sinks, clear of the banks, and hangs on the H-tree node
+above the tap of its region, like a unit clock gate, and the tree builder
+adds one leaf tree below it. No macro but the lane's own two banks stands in
+the band, and they lie beside the sinks rather than between them and the
+tap, so the tree goes round no bank column (the fault of review row PG-1).
+The lane's registers north of the band, in the center channel, stay on
+their region taps. The balance treats each lane tap as a leaf root.
+
 The leaf trees still end at different depths. After the tree is built, the
 flow measures the latest register arrival of every leaf tree at slow on
 placement parasitics, and puts delay cells (sg13g2_dlygate4sd3_1,
@@ -549,7 +568,7 @@ alone.
 
 The SRAM clock arrival is a planned figure, because it trades the read path
 against the hold requirement of the macro inputs (see Timing budgets). The
-SRAM clock pins hang on the H-tree taps of their regions, under the leaf trees
+SRAM clock pins hang on the lane taps of their lanes, under the leaf trees
 that the tree builder balances with the registers, and no delay cell is put in
 front of them. Moved two buffer levels up the stock tree (runs R05 to R08),
 they were clocked 0.17 ns early after the tree but later than the registers
@@ -619,6 +638,17 @@ SRAM capture flops
    macro halo, centered on its pin, after global placement and before
    repair. Left to the placer, these flops moved up to 330 um away, and six
    outputs drove more than 64 fF at slow (run R10).
+
+Lane sides
+   Lanes 0 and 1 stand in the west bank column and lanes 2 and 3 in the
+   east one, and the H-tree's root splits east-west at the core center. A
+   lane cell that the global placer puts across the center line is moved
+   to just inside its lane's side at the same height, after global
+   placement and before repair, and detailed placement legalizes it. In
+   run R40 the placer drew 158 of lane 0's cells, its dump input registers
+   among them, up to 210 um east of the center into lane 2's channel.
+   Regions cannot hold the lanes, since the global placer counts a region's
+   area as fixed for every cell outside it.
 
 Dump buses
    The group dump registers are merged per transmitter at the west and east

@@ -5,15 +5,18 @@
 # one. A lane cell that the global placer puts across the center line hangs on
 # the other half of the tree, or lengthens the path to one that does: its
 # paths to the rest of its lane then share only the root with their capture
-# clock. In run R38 the placer drew 158 of lane 0's cells, its dump input
-# registers (access_dump_i, access_dump_q) among them, up to 210 um east of the
-# center, into lane 2's channel, and the path from them to the Q add lost
-# 0.08 ns of common path credit and 0.09 ns of wire: -0.25 ns at slow after
-# the global route, against -0.02 ns in run R35. Each such cell moves to just
-# inside its own side at the same height, and detailed placement then
-# legalizes it. Regions cannot hold the lanes instead: the global placer counts
-# a region's area as fixed for every cell outside it (GPL-0301 with the core's
-# two halves as regions).
+# clock. In run R38, and in its rebuild R40, the placer drew 158 of lane 0's
+# cells, its dump input registers (access_dump_i, access_dump_q) among them,
+# up to 210 um east of the center, into lane 2's channel, and the path from
+# them to the Q add lost 0.08 ns of common path credit and 0.09 ns of wire:
+# -0.25 ns at slow after the global route, against -0.02 ns in run R35.
+# Each such cell moves to just inside its own side at the same height, and
+# detailed placement then legalizes it. The move alone did not close the
+# path (trial R41: -0.27 ns), since the lane's cells west of the center
+# still hung on several region taps; the lane taps of flow/clock_tree.tcl
+# now take its registers in the band of its banks. Regions cannot hold the
+# lanes instead: the global placer counts a region's area as fixed for every
+# cell outside it (GPL-0301 with the core's two halves as regions).
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
