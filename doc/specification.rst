@@ -491,9 +491,14 @@ from the bottom of its lower bank to the top of its upper bank: its
 registers there and the clock pins of its two banks. The tap stands at the
 middle of those sinks, clear of the banks, and hangs on the H-tree node
 above the tap of its region, like a unit clock gate, and the tree builder
-adds one leaf tree below it. No macro but the lane's own two banks stands in
-the band, and they lie beside the sinks rather than between them and the
-tap, so the tree goes round no bank column (the fault of review row PG-1).
+adds one leaf tree below it. The lane's sinks in the band lie in its
+channel and at the ends of its banks, so the tree reaches them along the
+channel and round no bank column (the fault of review row PG-1). The code
+memory also stands in lane 0's band, in the south-west corner, west of that
+lane's sinks. For lanes 1 and 3 a tree buffer between clusters on both
+sides of the upper bank could be legalized north of the bank block and its
+wire would then go round the bank column (review row LT-2). The balance on
+global-route parasitics and the skew at sign-off show whether it happened.
 The lane's registers north of the band, in the center channel, stay on
 their region taps. The balance treats each lane tap as a leaf root.
 
@@ -569,8 +574,9 @@ alone.
 The SRAM clock arrival is a planned figure, because it trades the read path
 against the hold requirement of the macro inputs (see Timing budgets). The
 SRAM clock pins hang on the lane taps of their lanes, under the leaf trees
-that the tree builder balances with the registers, and no delay cell is put in
-front of them. Moved two buffer levels up the stock tree (runs R05 to R08),
+that the tree builder builds with the lane's registers. No delay cell is put
+in front of an SRAM clock pin alone, but the delay cells in front of a lane
+tap delay its banks with its registers. Moved two buffer levels up the stock tree (runs R05 to R08),
 they were clocked 0.17 ns early after the tree but later than the registers
 once routed, with clock transitions over the 0.4 ns limit, so the read path
 takes the arrival of its tap and the macro inputs get delay cells for hold.
@@ -832,7 +838,9 @@ which keeps about 0.2 ns for the difference between placement estimates and
 extracted routing. The chip and marker shift between lags has no logic between
 its flops, so any skew above the hold margin on it is closed with delay
 cells, and a smaller skew is not worth a deeper tree. The SRAM clock pins
-hang on the taps of their regions and are not padded. On the placement of run
-R12 they arrived about 0.15 ns before the registers on average (estimate at
-slow), which the SRAM read gains and the SRAM input setup, with about 5 ns to
-spare, gives up.
+hang on their lane's tap, on a branch of its own that the tree builder keeps
+apart from the registers, and that branch is shallower than the registers'.
+After the tree of trial R42 they arrived 0.58 ns before the registers on
+average (2.411 ns against 2.987 ns, estimate at slow on placement
+parasitics), which the SRAM read gains and the SRAM input setup, with about
+5 ns to spare, gives up. The hold of the macro inputs gains as much.

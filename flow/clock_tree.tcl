@@ -102,22 +102,11 @@ foreach gate $gates {
   }
 }
 
-# Give each lane's registers in its bank band a tap of their own
-# A lane's registers stand in its channel between its two banks and beside
-# them, about 880 by 370 um, which spans six regions of the grid and crosses
-# the splits of levels 2 and 5 (lane 0 and lane 1) and, when the placer
-# draws a cell east of the core center, the root's. On the region taps, the
-# lane's own paths shared only the upper levels with their capture clock:
-# lane 0's Q add, from add_window to store_sum_q, hung on two taps below
-# level 2 with 0.29 ns between launch and capture after the late derate, and
-# ended at -0.25 ns after the global route (run R40). Each lane's sinks in the
-# band of its banks, its registers and its banks' clock pins, get one tap at
-# their middle, hung on the H-tree node above the tap of that region like a
-# unit clock gate, and the tree builder builds one leaf tree below it. The
-# band has no bank between its sinks and the tap but the lane's own two, so
-# the tree goes round no macro on its way (the fault of review row PG-1).
-# The lane's registers north of the band, in the center channel, stay on
-# their region taps.
+# Give each lane's sinks in the band of its banks a tap of their own
+# On the region taps a lane's registers hung on six taps that parted at the
+# second level, and its Q add lost 0.29 ns between launch and capture after
+# the late derate (run R40). The lane's registers north of the band stay on
+# their region taps, since a tree to them would go round the bank column.
 array unset lane_band
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {^u_lane([0-3])[./]u_bank_[iq][./]macro$} [$inst getName] -> lane]} {
@@ -131,7 +120,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[array size lane_band] != 4} {
-  utl::error FLW 941 "cts: found the banks of [array size lane_band] lanes, expected 4"
+  utl::error FLW 970 "cts: found the banks of [array size lane_band] lanes, expected 4"
 }
 array unset lane_sinks
 set kept_sinks {}
@@ -372,7 +361,7 @@ puts "cts: H-tree of $levels levels, [expr {$::node_count + 1}] trunk buffers, [
 set leaf_nets $::tap_nets
 foreach tap $lane_taps {
   if {[[$tap findITerm A] getNet] eq "NULL"} {
-    utl::error FLW 942 "cts: lane tap [$tap getName] is not on the H-tree"
+    utl::error FLW 971 "cts: lane tap [$tap getName] is not on the H-tree"
   }
   lappend leaf_nets [[[$tap findITerm X] getNet] getName]
 }

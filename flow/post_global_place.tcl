@@ -1,4 +1,4 @@
-# Moves after global placement, before the placement repair and the detailed
-# placement legalize the moved cells
+# Moves after global placement
+
 source flow/capture_flops.tcl
 source flow/lane_sides.tcl

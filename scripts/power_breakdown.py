@@ -224,6 +224,8 @@ for net_name, entry in clock_nets.items():
         level = f"H-tree level {depth}" + (" (taps)" if depth == deepest else "")
     elif driver.startswith("clk_core_group"):
         level = "gate feeders"
+    elif driver.startswith("clk_core_lane"):
+        level = "lane taps"
     elif driver.startswith("clk_core_pad"):
         level = "balancing delay cells"
     elif kind[driver] == "gate":
@@ -514,7 +516,7 @@ with open(os.path.join(out_dir, "units.tsv"), "w") as stream:
                      f"\t{figures[3] * share:.2f}\n")
 
 # Write the clock level table
-level_words = ["root", "H-tree", "gate feeders", "balancing", "clock gates", "tap leaf", "gated leaf", "clk_reg",
+level_words = ["root", "H-tree", "gate feeders", "lane taps", "balancing", "clock gates", "tap leaf", "gated leaf", "clk_reg",
                "dummy", "antenna"]
 
 
@@ -600,7 +602,8 @@ lines += [
     "",
     "Clock levels: root is each port net and the net of clk_core_root; the H-tree is the nets of the",
     "clk_core_h<sides> buffers of flow/clock_tree.tcl, the level being the number of sides; gate feeders",
-    "are the clk_core_group* buffers; balancing delay cells the clk_core_pad* cells of flow/clock_balance.tcl;",
+    "are the clk_core_group* buffers; lane taps the clk_core_lane* buffers; balancing delay cells the",
+    "clk_core_pad* cells of flow/clock_balance.tcl;",
     "clock gates the nets driven by the lgcp/slgcp cells. The rest, built by the tree builder (and the",
     "flow/clock_split.tcl clones), is a gated leaf tree below a clock gate or a tap leaf tree otherwise, split",
     "into upper nets and leaf nets by whether the net drives a register clock pin. Dummy loads are tree",
