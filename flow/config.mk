@@ -163,8 +163,9 @@ export OR_SEED = 7
 # The last violations are repaired in the route stage, in sessions of their
 # own after the antenna rounds (flow/route_round.tcl, rounds eco_PASS), where
 # the router keeps its wiring and routes only the changed nets. The repair
-# sizes cells on the extracted wires and adds buffers only for hold, and a
-# block with no violation is left as it is. Its earlier form, with the
+# sizes cells on the extracted wires, adds buffers for hold and buffers the
+# output of a driver over its slew or capacitance limit that has no larger
+# size, and a block with no violation is left as it is. Its earlier form, with the
 # resizer's buffering, made setup worse in runs R15 and R25.
 # Sizing on the extracted wires: slew to 10% under its limit, setup to 0.02 ns
 # at every corner in up to three rounds of the failing paths, each change
@@ -178,6 +179,7 @@ export ECO_SETUP_ROUNDS = 3
 export ECO_MIN_GAIN = 0.002
 export ECO_MAX_MOVE_UM = 5
 export ECO_PASSES = 2
+export ECO_BUFFER_CELL = sg13g2_buf_8
 # Capacitance of the extracted wires at each corner, against the nominal rules,
 # as sign-off takes it
 export ECO_CAP_SCALE = slow 1.12 fast 0.88

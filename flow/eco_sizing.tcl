@@ -97,9 +97,35 @@ proc eco_driver_ok {kind inst limit} {
   return 1
 }
 
+# Buffer the output of a driver that has no larger size
+# The buffer stands at the driver and takes every load of its net, so the
+# driver sees only the short net to the buffer. In run R40 an SRAM capture
+# flop (sg13g2_sdfrbpq_2, the largest scan flop) drove 900 um of wire to the
+# adder and the readout and missed the slew limit at slow by 78 ps. The new
+# nets carry no parasitics until the next extraction, which the next pass
+# reads. Clock nets are left to the tree.
+proc eco_buffer_driver {kind inst master} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach out [get_pins -quiet -of_objects [get_cells $inst] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $out]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "eco: $kind at $inst ($master): no larger size, clock or unconnected net left alone"
+      continue
+    }
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    lassign [[$block findInst $inst] getLocation] x y
+    set buffer [insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) -net $net -buffer_name eco_buffer \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]]
+    set name [[sta::sta_to_db_inst $buffer] getName]
+    lappend ::eco_buffers $name
+    puts "eco: $kind at $inst ($master): no larger size, $name ($::env(ECO_BUFFER_CELL)) takes its $loads loads"
+  }
+}
+
 # Size up the drivers of the nets over their slew or capacitance limit
 # Each driver takes the smallest size that brings its nets under the limit
-# (slew with the margin), or its largest size.
+# (slew with the margin). A driver at its largest size gets a buffer.
 proc eco_fix_electrical {kind changes_var} {
   upvar $changes_var changes
   set drivers [dict create]
@@ -118,7 +144,7 @@ proc eco_fix_electrical {kind changes_var} {
     set sizes [eco_sizes $master]
     set larger [lrange $sizes [expr {[lsearch -exact $sizes $master] + 1}] end]
     if {[llength $larger] == 0} {
-      puts "eco: $kind at $inst ($master): no larger size"
+      eco_buffer_driver $kind $inst $master
       continue
     }
     foreach size $larger {

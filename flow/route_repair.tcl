@@ -62,11 +62,28 @@ proc route_repair_edit {pass} {
   # Size drivers for slew and capacitance, and cells on failing setup paths
   global_route -start_incremental
   set changes [dict create]
+  set ::eco_buffers {}
   eco_fix_electrical slew changes
   eco_fix_electrical capacitance changes
   eco_fix_setup changes
   set reverted [eco_legalize $changes $places]
   puts "eco: pass $pass, [dict size $changes] cells sized, [llength $reverted] of them put back"
+
+  # Legalize the new buffers beside their drivers
+  if {[llength $::eco_buffers]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    puts "eco: pass $pass, [llength $::eco_buffers] buffers for slew or capacitance"
+  }
   report_routed_figures sized_$pass
 
   # Repair hold with buffers beside their loads
