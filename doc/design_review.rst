@@ -34,6 +34,18 @@ lag, dump and lane enables against their gates' early clocks. It did not
 check the power figure or the skew of the larger group trees, which need a
 built tree.
 
+The lane taps (one clock tap for each lane's sinks in the band of its banks)
+and the move of lane cells back to their side of the center line were
+reviewed the same way before their full run, from the requirements, the
+specification and the change. The review recomputed the bank rows, the band
+edges and the H-tree node positions from the macro placement script and
+read the SRAM clock pin positions from the macro LEF. It did not run the
+flow or a simulation. Its rows are LT-1 to LT-9. It found that CR-1 stays
+open, since the south half of the H-tree is still the regular grid, and that
+CR-4's case of one lane on several taps closes when the run shows each lane
+tap with its banks and capture flops and meets the SRAM reads and the bank
+input hold at sign-off.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 30 25
@@ -366,3 +378,87 @@ built tree.
        of a bank and one gated tree ended 0.6 ns late on global-route
        parasitics.
      - Trials R36 and R37, run R38
+   * - LT-1
+     - The lane tree may not recover the lane 0 Q add. Each nanosecond of
+       clock cell delay that launch and capture do not share costs about
+       0.16 ns after the derates, and the ``store_sum_q`` registers follow
+       the adder along 523 um of bank edge, so most of them part from
+       ``add_window`` near the top of the lane tree.
+     - Serious
+     - Judged by the setup slack of the lane 0 Q add after the global route
+       and at sign-off, with its clock path. In trial R42 the path parts
+       just below the lane tap, 0.308 ns of common path credit against
+       0.115 ns in run R40, and the global route ends at -0.036 ns against
+       -0.254 ns. A scripted line of repeaters along the channel is the next
+       step if the route stage leaves it short.
+     - Trial R42, run R43
+   * - LT-2
+     - A tree buffer of lane 1 or lane 3 that joins clusters on both sides
+       of the upper bank can be legalized north of the bank block, and its
+       wire then goes round the bank column, as in PG-1. The balance aligns
+       only the latest arrival of each leaf root, so such a detour stays as
+       spread inside the lane tree.
+     - Moderate
+     - Open. The spread of the leaf trees after the balance on global-route
+       parasitics (0.129 ns in trial R42) and the routed skew at every
+       corner show whether it happened. The tree builder's obstruction
+       option was not tried, since it would change every leaf tree.
+     - Trial R42, clock report of run R43
+   * - LT-3
+     - The nodes above the lane taps are still the regular grid, moved to
+       the keep-out edges, and some of their links cross bank rows. A lane
+       tree that ends last through such a detour makes the balance pad every
+       other leaf tree up to it.
+     - Moderate
+     - Judged by the balance lines and the insertion delay per corner. In
+       trial R42 the latest arrival after the balance was 2.714 to 2.843 ns
+       (55 leaf trees, 196 delay cells at the tree stage, against 254 in
+       trial R41). The cause is removed only by the south half of CR-1.
+     - Trial R42, run R43
+   * - LT-4
+     - The band is the height of the lane's own banks, so lane registers in
+       the center channel and the side strips above it stay on region taps,
+       and a path from them into ``store_sum_q`` keeps the form of run R40.
+     - Moderate
+     - Judged by the setup slack of the paths into ``store_sum_i`` and
+       ``store_sum_q`` at sign-off. In trial R42 every violating endpoint
+       after the global route was a ``store_sum_q`` bit launched from
+       ``add_window`` on the lane tap.
+     - Trial R42, run R43
+   * - LT-5
+     - The upper nets of each lane tree are new trunk nets along the lane
+       channel, where run R38 left its last two overflows.
+     - Moderate
+     - Judged by the global route overflow and the trunk width and spacing
+       checks of the run. Trial R42 ended its global route with none.
+     - Trial R42, run R43
+   * - LT-6
+     - The specification still put the SRAM clock pins on region taps at
+       0.15 ns before the registers, said that no delay cell stands in front
+       of them, and said that no macro but the lane's banks stands in the
+       band, which the code memory does in lane 0's.
+     - Minor
+     - Corrected in Clock distribution and Timing budgets. The SRAM pins sit
+       on a branch of their own below the lane tap, 0.58 ns before the
+       registers on average after the tree of trial R42. Setup of the SRAM
+       reads and hold of the bank inputs are judged at sign-off.
+     - Trial R42, run R43
+   * - LT-7
+     - Every moved lane cell goes to one column one site from the center
+       line, and the move is reported only before legalization. The scan
+       chains are stitched before the move.
+     - Minor
+     - Open. The legalizer spreads the column. No count after detailed
+       placement is made.
+     - None
+   * - LT-8
+     - The new messages repeated numbers of the trunk route, and the power
+       breakdown had no level for the lane taps.
+     - Minor
+     - New numbers, and a lane tap level in ``make power-breakdown``.
+     - Power breakdown of run R43
+   * - LT-9
+     - The runs R39 to R42 that the change cites had no rows or records.
+     - Minor
+     - Rows in the runs table and records of runs R40 to R42.
+     - Runs table

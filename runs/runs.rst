@@ -452,3 +452,14 @@ stood before their first commit (c440b7a).
      - not routed
      - n/a
      - r38_gated_grt_stop.rst
+   * - R39
+     - 0d509e1 from an empty folder
+     - 40
+     - detailed route, cut off when the machine shut down; no figures kept
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - none (run R40 repeats it)
