@@ -48,14 +48,22 @@ proc leaf_root {inst leaf} {
 }
 
 # Collect the latest register arrival of each leaf tree
+# The leaf passes leave the SRAM clock pins out, since their branch ends
+# early by design (their read path takes the arrival of its tap).
 proc leaf_arrivals {leaf} {
   set arrivals [dict create]
+  set ::register_arrivals [dict create]
   foreach pin [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "is_clock"] {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       continue
     }
-    set root [leaf_root [sta::sta_to_db_inst [get_cells -of_objects $pin]] $leaf]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$leaf && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set ::register_arrivals [$inst getName] $arrival
+    set root [leaf_root $inst $leaf]
     if {$root eq ""} {
       continue
     }
@@ -247,6 +255,27 @@ proc place_chains {roots} {
   puts "clock_balance: [dict size $chains] delay cell chains, $placed placed beside their roots, $apart of them more than 3 um away"
 }
 
+# Whether a buffer drives register and SRAM clock pins only
+# A leaf pass pads such a buffer, and the early registers of a buffer that
+# also drives tree buffers one by one, since a pad in front of that buffer
+# would delay the whole tree below it.
+proc drives_only_registers {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set master [[$load getInst] getMaster]
+        if {![$master isSequential] && ![$master isBlock]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
 # Pad every leaf root that ends early
 # A cell's delay depends on its load, so each pass measures the arrivals again
 # and pads what is left. Returns the number of delay cells added.
@@ -258,6 +287,9 @@ proc balance_pass {leaf stage} {
   puts [format "%s: balance over %d %s, latest register arrival %.3f to %.3f ns" $stage \
     [dict size $arrivals] [expr {$leaf ? "leaf buffers" : "leaf trees"}] $earliest $latest]
   set limit [expr {$leaf ? $::env(CLOCK_BALANCE_LEAF_TOLERANCE) : $::env(CLOCK_BALANCE_TOLERANCE)}]
+  if {$leaf && $stage eq "grt"} {
+    set limit $::env(CLOCK_BALANCE_GRT_LEAF_TOLERANCE)
+  }
   set added 0
   set padded {}
   dict for {name arrival} $arrivals {
@@ -266,6 +298,35 @@ proc balance_pass {leaf stage} {
     }
     set deficit [expr {$latest - $arrival - $limit / 2.0}]
     set root [$block findInst $name]
+    if {$leaf && ![drives_only_registers $root]} {
+      # Pad the early registers on this buffer one by one
+      foreach iterm [$root getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set register [$load getInst]
+          set register_name [$register getName]
+          if {![$load isInputSignal] || ![dict exists $::register_arrivals $register_name]} {
+            continue
+          }
+          set register_arrival [dict get $::register_arrivals $register_name]
+          if {$latest - $register_arrival <= $limit} {
+            continue
+          }
+          set register_deficit [expr {$latest - $register_arrival - $limit / 2.0}]
+          foreach {cell_name delay} $::env(CLOCK_BALANCE_CELLS) {
+            while {$register_deficit >= $delay} {
+              pad_root $register $cell_name [incr ::clock_pad_count]
+              set register_deficit [expr {$register_deficit - $delay}]
+              incr added
+            }
+          }
+          lappend padded $register
+        }
+      }
+      continue
+    }
     foreach {cell_name delay} $::env(CLOCK_BALANCE_CELLS) {
       while {$deficit >= $delay} {
         pad_root $root $cell_name [incr ::clock_pad_count]

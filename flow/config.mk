@@ -137,12 +137,15 @@ export SKIP_ANTENNA_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Run R24 left one net after three rounds (88, 7, 2, 1).
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# After the stock repair, the leaf trees are balanced again, slew,
-# capacitance, setup and hold are repaired once more with wider margins,
-# antennas are repaired to 20% under their limit, slew and capacitance are
-# repaired on the diodes' nets, and setup once more after that.
+# After the stock repair, the leaf trees are balanced again, then the early
+# leaf buffers, slew, capacitance, setup and hold are repaired once more with
+# wider margins, antennas are repaired to 20% under their limit, slew and
+# capacitance are repaired on the diodes' nets, and setup once more after
+# that.
 export POST_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
 export CLOCK_BALANCE_GRT_PASSES = 2
+export CLOCK_BALANCE_GRT_LEAF_PASSES = 1
+export CLOCK_BALANCE_GRT_LEAF_TOLERANCE = 0.15
 export GRT_ANTENNA_RATIO_MARGIN = 20
 export GRT_SETUP_SLACK_MARGIN = 0.25
 export GRT_HOLD_SLACK_MARGIN = 0.15

@@ -26,11 +26,40 @@ for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_GRT_PASSES)} {incr pass} {
   }
 }
 
+# Pad the early leaf buffers on global routing parasitics
+# A lag group's gated tree spans the group, and on the global route of trial
+# R42 its registers spread over up to 0.23 ns inside the one tree, which the
+# balance of the trees' latest arrivals leaves alone. The registers then
+# spread over 0.318 ns, over the 0.30 ns skew bar (run R40: 0.342 ns on the
+# global route, 0.350 ns routed). Each leaf buffer whose latest register ends
+# more than CLOCK_BALANCE_GRT_LEAF_TOLERANCE early gets delay cells.
+for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_GRT_LEAF_PASSES)} {incr pass} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set added [balance_pass 1 grt]
+  estimate_parasitics -placement
+  source flow/trunk_rule.tcl
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaf_balance.rpt
+  if {$added == 0} {
+    break
+  }
+}
+
 # Report the balance that global routing reads
 estimate_parasitics -global_routing
 set arrivals [dict values [leaf_arrivals 0]]
-puts [format "grt: %d leaf trees, latest register arrival %.3f to %.3f ns after the balance" \
-  [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+set register_arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "is_clock"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6
+      && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend register_arrivals $arrival
+  }
+}
+puts [format "grt: %d leaf trees, latest register arrival %.3f to %.3f ns after the balance, registers %.3f to %.3f ns" \
+  [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
 
 # Repair slew, capacitance, setup and hold with the balanced tree
 # Setup and hold are repaired with margins here, since sign-off read setup
