@@ -463,3 +463,47 @@ stood before their first commit (c440b7a).
      - n/a
      - n/a
      - none (run R40 repeats it)
+   * - R40
+     - c48c0f9 from an empty folder (flow files of 0d509e1)
+     - 40
+     - GDS; SIGNOFF FAIL (27 passed; slack, electrical), clock report fails (skew 0.350 ns at slow); 90.45 mW
+     - -0.132 (sign-off, slow, func)
+     - -0.25 (4 endpoints)
+     - +0.071
+     - 0
+     - 0 router markers, DRC 0, LVS clean; 4 pins over the slew limit
+     - 1,144,672 cells, 819,622 macros
+     - r40_gated_full_run.rst
+   * - R41
+     - b36f658 (lane cells back to their side), from R40's floorplan
+     - 40
+     - global route (trial)
+     - -0.273 at global route
+     - -3.0
+     - +0.11
+     - 0
+     - not routed
+     - n/a
+     - r41_lane_taps_trials.rst
+   * - R42
+     - e524a46 (one tap per lane), from R41's placement
+     - 40
+     - global route (trial); register spread 0.318 ns there
+     - -0.036 at global route
+     - -0.10
+     - +0.11
+     - 0
+     - not routed
+     - n/a
+     - r41_lane_taps_trials.rst
+   * - R43
+     - 9c8454a from an empty folder
+     - 40
+     - detailed route, stopped: its global route equalled R42's (-0.036 ns, register spread 0.318 ns, over the skew bar)
+     - -0.036 at global route
+     - -0.10
+     - +0.11
+     - 0
+     - not routed
+     - n/a
+     - r41_lane_taps_trials.rst
