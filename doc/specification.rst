@@ -520,6 +520,17 @@ at the nearest free sites beside their tap buffer or clock gate. The skew among 
 stay within 0.30 ns at slow on the routed block, as the clock report measures
 it at every corner.
 
+The gated tree of a lag group spans the group, and the tree builder hangs
+single registers on buffers that also drive tree buffers, so the registers
+of one tree spread by up to 0.23 ns, which the balance of the trees' latest
+arrivals leaves. In run R40 the registers spread over 0.342 ns on the global
+route and 0.350 ns routed. After the tree passes, one leaf pass on global
+routing parasitics therefore puts delay cells in front of every leaf buffer
+whose latest register ends more than 0.15 ns before the latest one, and in
+front of each such register of a buffer that also drives tree buffers. The
+SRAM clock pins are left out of it. On the global route of trial R42 this
+added 88 delay cells and took the register spread from 0.318 to 0.181 ns.
+
 A trunk net is any clock net that drives no register or macro clock pin. It
 is routed on Metal4 and Metal5 only, with a rule of twice the technology
 LEF's minimum width and spacing (0.40 um and 0.42 um). The rule and the layer
@@ -759,6 +770,18 @@ with the lane gates, against 118.3 mW for run R32's tree on the same
 placement parasitics and workload activity; the estimates are marked as such
 because the activity of the renamed combinational cells is propagated, not
 simulated.
+
+Run R40 built the gating in full and signs off at 90.45 mW at typical on
+the sustained workload, 28.1 mW below run R35, of which 22.6 mW are in the
+clock network (33.6 mW against 56.1 mW). 1,940 ``clk_core`` register clock
+pins see every edge (17 of them SRAM clock pins) and 6,035 are behind a
+clock gate. The tree has 1,082 trunk nets and 308 balancing delay cells,
+against 1,912 and 482 in run R35. R40 is not closed: its lane 0 Q add
+misses setup at slow, one SRAM capture flop misses the slew limit, and the
+clock report's skew is over its bar (record of run R40). The
+lane taps, the leaf pass of the balance and the buffering in the route
+repair answer those misses, and the specification's power table moves to
+the run that closes them.
 
 Grid sizing
 -----------
