@@ -200,6 +200,82 @@ if {[catch {repair_design_helper} message]} {
   check_antennas
 }
 
+# Clock the last failing setup endpoints later
+# The lane 0 Q add stays short after every repair (-0.09 ns routed in trial
+# R42), and its adder cells have no larger size. Its capture registers end
+# about 0.15 ns before the latest register, and their own paths, to the bank
+# write data, have nanoseconds to spare. Each endpoint register under
+# CLOCK_SKEW_SETUP_MARGIN gets sg13g2_buf_2 delay cells in front of its clock
+# pin, up to that margin, without passing the latest register arrival and
+# leaving its own launch paths CLOCK_SKEW_LAUNCH_MARGIN. On run R44's global
+# route this put 24 cells in front of 21 lane 0 store registers and took
+# setup from -0.035 to +0.076 ns, hold unchanged.
+estimate_parasitics -global_routing
+report_worst_slack -max
+set latest_arrival 0.0
+foreach pin [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "is_clock"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    set latest_arrival [expr {max($latest_arrival, $arrival)}]
+  }
+}
+# Read every failing endpoint first, since a timing query or a pad
+# invalidates the paths
+set skew_ends {}
+set skew_seen {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                   -slack_max $::env(CLOCK_SKEW_SETUP_MARGIN)] {
+  set register [[$path_end pin] instance]
+  set db_register [sta::sta_to_db_inst $register]
+  if {[[$db_register getMaster] isBlock] || ![[$db_register getMaster] isSequential]
+      || [$db_register getName] in $skew_seen} {
+    continue
+  }
+  lappend skew_seen [$db_register getName]
+  lappend skew_ends [list $register $db_register [sta::time_sta_ui [$path_end slack]]]
+}
+set skew_plan {}
+foreach entry $skew_ends {
+  lassign $entry register db_register slack
+  set arrival [get_property [get_pins -of_objects $register -filter "is_clock"] arrival_max_rise]
+  set launch_slack 1e6
+  foreach out [get_pins -of_objects $register -filter "direction == output"] {
+    set out_slack [get_property $out slack_max]
+    if {[string is double -strict $out_slack]} {
+      set launch_slack [expr {min($launch_slack, $out_slack)}]
+    }
+  }
+  lappend skew_plan [list $db_register $slack $arrival $launch_slack]
+}
+
+# Pad each one within its room
+global_route -start_incremental
+set skew_cells 0
+set skew_insts {}
+foreach entry $skew_plan {
+  lassign $entry db_register slack arrival launch_slack
+  set delay [expr {min(-$slack + $::env(CLOCK_SKEW_SETUP_MARGIN), $latest_arrival - $arrival,
+                       $launch_slack - $::env(CLOCK_SKEW_LAUNCH_MARGIN))}]
+  set count [expr {int($delay / 0.08)}]
+  for {set index 0} {$index < $count} {incr index} {
+    pad_root $db_register sg13g2_buf_2 [incr ::clock_pad_count]
+  }
+  if {$count > 0} {
+    lappend skew_insts $db_register
+    incr skew_cells $count
+    puts [format "grt: skew, %s slack %.3f ns, clock %.3f ns, launch slack %.3f ns, %d delay cells" \
+      [$db_register getName] $slack $arrival $launch_slack $count]
+  }
+}
+if {[llength $skew_insts]} {
+  place_chains $skew_insts
+}
+estimate_parasitics -placement
+source flow/trunk_rule.tcl
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_skew.rpt
+puts "grt: skew, $skew_cells delay cells in front of [llength $skew_insts] of [llength $skew_plan] failing endpoint registers"
+
 # Report the result
 estimate_parasitics -global_routing
 report_worst_slack -max
