@@ -46,6 +46,12 @@ CR-4's case of one lane on several taps closes when the run shows each lane
 tap with its banks and capture flops and meets the SRAM reads and the bank
 input hold at sign-off.
 
+The leaf pass of the global-route balance (delay cells in front of the early
+leaf buffers and registers) went into run R44 without a review before the
+run. It was reviewed the same way afterwards, from the requirements, the
+specification, the change and R44's netlist, guides and reports, without
+running the flow. Its rows are LB-1 to LB-7.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 30 25
@@ -389,9 +395,11 @@ input hold at sign-off.
        and at sign-off, with its clock path. In trial R42 the path parts
        just below the lane tap, 0.308 ns of common path credit against
        0.115 ns in run R40, and the global route ends at -0.036 ns against
-       -0.254 ns. A scripted line of repeaters along the channel is the next
-       step if the route stage leaves it short.
-     - Trial R42, run R43
+       -0.254 ns. Trial R42's route stage left it at -0.092 ns; in run R44,
+       with the same tree, one sizing pass took it from -0.150 to +0.030 ns
+       at slow. A scripted line of repeaters along the channel is the next
+       step if a later run leaves it short.
+     - Trial R42, run R44
    * - LT-2
      - A tree buffer of lane 1 or lane 3 that joins clusters on both sides
        of the upper bank can be legalized north of the bank block, and its
@@ -401,9 +409,11 @@ input hold at sign-off.
      - Moderate
      - Open. The spread of the leaf trees after the balance on global-route
        parasitics (0.129 ns in trial R42) and the routed skew at every
-       corner show whether it happened. The tree builder's obstruction
-       option was not tried, since it would change every leaf tree.
-     - Trial R42, clock report of run R43
+       corner show whether it happened. In run R44 the routed skew (0.332 ns
+       at slow) was set by a branch of lag group 1's tree, not by a lane
+       tree. The tree builder's obstruction option was not tried, since it
+       would change every leaf tree.
+     - Trial R42, clock report of run R44
    * - LT-3
      - The nodes above the lane taps are still the regular grid, moved to
        the keep-out edges, and some of their links cross bank rows. A lane
@@ -414,7 +424,7 @@ input hold at sign-off.
        trial R42 the latest arrival after the balance was 2.714 to 2.843 ns
        (55 leaf trees, 196 delay cells at the tree stage, against 254 in
        trial R41). The cause is removed only by the south half of CR-1.
-     - Trial R42, run R43
+     - Trial R42, run R44
    * - LT-4
      - The band is the height of the lane's own banks, so lane registers in
        the center channel and the side strips above it stay on region taps,
@@ -424,14 +434,14 @@ input hold at sign-off.
        ``store_sum_q`` at sign-off. In trial R42 every violating endpoint
        after the global route was a ``store_sum_q`` bit launched from
        ``add_window`` on the lane tap.
-     - Trial R42, run R43
+     - Trial R42, run R44
    * - LT-5
      - The upper nets of each lane tree are new trunk nets along the lane
        channel, where run R38 left its last two overflows.
      - Moderate
      - Judged by the global route overflow and the trunk width and spacing
        checks of the run. Trial R42 ended its global route with none.
-     - Trial R42, run R43
+     - Trial R42, run R44
    * - LT-6
      - The specification still put the SRAM clock pins on region taps at
        0.15 ns before the registers, said that no delay cell stands in front
@@ -442,7 +452,7 @@ input hold at sign-off.
        on a branch of their own below the lane tap, 0.58 ns before the
        registers on average after the tree of trial R42. Setup of the SRAM
        reads and hold of the bank inputs are judged at sign-off.
-     - Trial R42, run R43
+     - Trial R42, run R44
    * - LT-7
      - Every moved lane cell goes to one column one site from the center
        line, and the move is reported only before legalization. The scan
@@ -456,9 +466,69 @@ input hold at sign-off.
        breakdown had no level for the lane taps.
      - Minor
      - New numbers, and a lane tap level in ``make power-breakdown``.
-     - Power breakdown of run R43
+     - Power breakdown of run R44
    * - LT-9
      - The runs R39 to R42 that the change cites had no rows or records.
      - Minor
-     - Rows in the runs table and records of runs R40 to R42.
+     - Rows in the runs table and records of runs R40 to R44.
      - Runs table
+   * - LB-1
+     - A register pad on a buffer whose registers are all early leaves the
+       buffer's net without a register, so the net becomes a trunk net on
+       Metal4 and Metal5 at double width. In run R44 this happened to 22
+       nets (trunk nets 962 to 1,018), whose guides grew from 7,438 to
+       10,382 um. One of them, in lag group 1's tree, grew from 590 to
+       1,966 um and set the routed skew at 0.332 ns at slow.
+     - Serious
+     - Open. No register pad that changes a net's class, together with a
+       class change made at the tree stage so that the tree passes see the
+       Metal4 and Metal5 routes, or a measurement after the trunk rule that
+       takes back harmful pads. Keeping one register unpadded per net left
+       0.367 ns on trial R42's database.
+     - Run R44
+   * - LB-2
+     - The tree builder's dummy loads count as tree buffers, so nine lane 3
+       leaf buffers were padded register by register (38 cells for 9) and
+       their nets changed class.
+     - Moderate
+     - Open. Loads that drive no net are left out of the test.
+     - Run R44
+   * - LB-3
+     - The pass fills deficits with sg13g2_buf_2 at a nominal 0.08 ns, which
+       reads 0.09 to 0.14 ns at slow in R44's reports, so a register padded
+       towards the latest can end after it (up to about 0.04 ns, estimate).
+     - Moderate
+     - Open. Nominal delays from the derated slow corner at the pad's load,
+       or chains sized from the arrival measured after each cell.
+     - Run R44
+   * - LB-4
+     - Nothing checks the spread after the pass. R44's global route showed
+       0.332 ns, and the stage went on to a 77-minute route that ended the
+       same.
+     - Moderate
+     - Open. The stage stops when the register spread after the pass is
+       over the skew bar.
+     - Run R44
+   * - LB-5
+     - The specification makes a net a leaf net once it drives a register,
+       while 13 nets of R43's and R44's trees feed leaf buffers and also
+       drive one or two registers. Whether such a net is a trunk is not
+       stated.
+     - Moderate
+     - Open. The specification says which, and the tree stage counts such
+       nets.
+     - Run R44
+   * - LB-6
+     - A pad makes its register capture later, so the paths into it lose
+       hold. R44's hold repair on the global route started at -0.012 ns on
+       a scan input below the detoured net and added one hold cell.
+     - Minor
+     - No fault. Hold at sign-off in R44 was met at fast in both modes.
+     - Run R44
+   * - LB-7
+     - The specification gave the trial figure of 0.181 ns, which was taken
+       before the trunk rule and the incremental route, and its wording of
+       the test and of the chain placement did not match the code.
+     - Minor
+     - Corrected from run R44.
+     - Run R44

@@ -114,3 +114,22 @@ spread over 0.318 ns (R40: 0.342 ns there, 0.350 ns routed), which would
 fail the 0.30 ns skew bar, and R40 had shown a slew miss that the route
 stage could not repair. R43 was stopped in its detailed route, and run R44
 carries both fixes.
+
+R42's route stage
+-----------------
+
+Trial R42 went on through the route stage, with the route repair of commit
+a9aee1d, which buffers the output of a driver over its slew limit that has
+no larger size:
+
+::
+
+   eco: before_1 slow setup WNS -0.134 ns, TNS -0.668 ns, hold WNS 0.173 ns
+   eco: slew at _138068_ (sg13g2_nand2_2): no larger size, eco_buffer32207 (sg13g2_buf_8) takes its 1 loads
+   eco: sized_1 slow setup WNS -0.050 ns, TNS -0.136 ns, hold WNS 0.173 ns
+   eco: before_2 slow setup WNS -0.092 ns, TNS -0.444 ns, hold WNS 0.173 ns
+   eco: before_2 slew 0, capacitance 0, fanout 7 violations
+   eco: pass 2, 0 cells sized, 0 of them put back
+
+The buffer cleared the slew misses. Setup at slow stayed at -0.092 ns on
+``u_lane0.store_sum_q``, since the second pass found no size that helped.

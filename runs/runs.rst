@@ -486,10 +486,10 @@ stood before their first commit (c440b7a).
      - n/a
      - r41_lane_taps_trials.rst
    * - R42
-     - e524a46 (one tap per lane), from R41's placement
+     - e524a46 (one tap per lane), from R41's placement; route stage with a9aee1d's route repair
      - 40
-     - global route (trial); register spread 0.318 ns there
-     - -0.036 at global route
+     - route stage (trial); register spread 0.318 ns at global route
+     - -0.036 at global route, -0.092 after the route stage
      - -0.10
      - +0.11
      - 0

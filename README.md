@@ -8,11 +8,13 @@ The picture is the routed block of run R35 (`flow/image.tcl`): the correlator ar
 
 ## Status
 
-**Signed off: SIGNOFF PASS, and every own check passes, the trunk width and spacing checks included.** Run R35 built commit 1f8fa1c from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r35_trunk_spacing_closed.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: trunk width and layers (0 of 1,912 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report with its 0.30 ns skew bar, floorplan, scan shift, four-state and EM. `signoff/pending` is empty. **Release 2.1 is commit 222fc5b with run R35.** That commit adds R35's figures to `runs/signoff.csv` and changes documents only; its flow files equal 1f8fa1c's. In a fresh clone of 222fc5b at R35's path, with R35's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18. Release 2.0 (commit 363b31d, run R32) is superseded, since the trunk spacing was not measured there and run R35's check finds 19 places under 0.42 um in its database.
+**Release 2.1 is signed off: commit 222fc5b with run R35, SIGNOFF PASS, and every own check passes, the trunk width and spacing checks included.** Run R35 built commit 1f8fa1c from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r35_trunk_spacing_closed.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: trunk width and layers (0 of 1,912 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report with its 0.30 ns skew bar, floorplan, scan shift, four-state and EM. `signoff/pending` is empty. Commit 222fc5b adds R35's figures to `runs/signoff.csv` and changes documents only; its flow files equal 1f8fa1c's. In a fresh clone of 222fc5b at R35's path, with R35's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18. Release 2.0 (commit 363b31d, run R32) is superseded, since the trunk spacing was not measured there and run R35's check finds 19 places under 0.42 um in its database. The table below gives release 2.1's figures.
 
 The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad session of its own (`flow/trunk_route.tcl`), and copied into the route stage as FIXED wires, each segment with a patch of its own shape so that the detailed router reads it at the rule's width. The router keeps other nets only at the LEF's spacing from a FIXED wire, so each trunk wire, patch and Via4 landing gets an obstruction 0.21 um wider on every side for the block's route, which the last round of the stage removes (runs R34 and R35). Every later antenna round and sizing pass runs in a session of its own on the saved database (`flow/route_round.tcl`). Runs R28 to R31 record the steps to the trunk route.
 
-CI (`bash .ci/run`) last passed locally on 9711e99, before the route-stage changes of 1f8fa1c; it runs the flow through placement only, which those changes do not touch.
+**Main is ahead of release 2.1 and is not signed off.** It carries the power recovery toward the specification's 100 mW: clock gates for the registers that load on events (one gate per lag group, the group dump registers, the readout lines, the input FIFO, the sequencer's next code word and the bridge's read data), one clock tap per lane for its registers and banks, a move of lane cells back to their side of the core center after global placement, a leaf pass of the global-route clock balance, and a buffer at the output of a driver that the route repair cannot size further. The function at the ports is unchanged and the testbench is the locked one of release 2.0. Run R40 (commit c48c0f9, the clock gating alone) signs off power at **90.45 mW** at typical on the sustained workload, against 118.59 mW in R35, 33.6 mW of it in the clock network against 56.1 mW. R40 is not closed: SIGNOFF FAIL (27 passed; failed slack and electrical) on the lane 0 Q add (-0.132 ns at slow in func) and four pins of one net over the slew limit, and the clock report's skew at slow is 0.350 ns, over its 0.30 ns bar (runs/r40_gated_full_run.rst). R44_STATUS Release 2.2 waits for a run that closes.
+
+CI (`bash .ci/run`) passes on commit 55995ae in a fresh clone with an empty HOME and an empty build folder, in 19 min 8 s beside a flow run at eight threads: the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check and its fault case, and the early sign-off run on the placed database.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -43,14 +45,16 @@ Every figure in the table comes from run R35's sign-off and own checks; the benc
 
 ## Open items
 
-No check is open. These points are known and left as they are:
+Release 2.1 has no open check. On main, these are open:
 
-- The south half of the H-tree is still the regular grid. The balance on global-route parasitics meets the skew bar, but with more delay cells and trunk nets than a tree built from the bank layout would need (review CR-1).
-- The lane 0 Q add is the block's critical path. It left the first detailed route session at -0.004 ns at slow in R35 (-0.145 ns in R32), and only the route-stage sizing closes it, to +0.027 ns at sign-off; its adder cells (exclusive-or, nand3) have a single size in the library, so little sizing room is left on that path.
+- Power recovery, release 2.2. Sign-off power is under 100 mW since run R40, but no run of main has closed. The three misses of R40 and the flow changes that answer them are in runs/r40_gated_full_run.rst and runs/r41_lane_taps_trials.rst. R44_OPEN
+- The lane 0 Q add. With the lane taps its launch and capture share the lane's tap (0.308 ns of common path credit against 0.115 ns), and in run R44 one sizing pass of the route stage took it from -0.150 to +0.030 ns at slow. It stays the block's critical path, and its adder cells have no larger size. A pass that clocks the last setup endpoints later, within the latest register arrival, took it from -0.035 to +0.076 ns on R44's global route database; it is kept in the history (commit 2557771) and not in the flow, since no full run has used it.
+- The skew bar with the gated trees. A lag group's tree spans the group, and the tree builder hangs single registers on buffers that also drive tree buffers. The leaf pass of the global-route balance pads those, but a pad in front of the only register of such a buffer turns the buffer's net into a trunk net, which then takes Metal4 and Metal5 only: in run R44 one branch of lag group 1's tree detoured from 590 to 1,966 um of guides and ended 0.15 ns after every other tree, and the registers spread over 0.332 ns on the global route. Keeping one register on such a net unpadded left them at 0.367 ns on trial R42's database. The fix is not found yet.
+- The south half of the H-tree is still the regular grid (review CR-1), and a lane tree of lane 1 or 3 may go round its bank column (review LT-2). The moved lane cells are counted only before legalization (review LT-7).
 
 Known weaknesses:
 
-- The route-stage repair sizes cells only. It cannot buffer a long net or split a load; a repair that needs new buffers for setup or slew would have to decide without parasitics on the new nets, which made the block worse in runs R15 and R25.
+- The route-stage repair sizes cells, buffers for hold and, on main, puts a buffer at the output of a driver over its slew or capacitance limit that has no larger size. It cannot split a load or buffer for setup; such a buffer would have to be decided without parasitics on the new nets, which made the block worse in runs R15 and R25.
 - The flow's corners are slow and fast; typical is judged by sign-off only.
 - The detailed router behaves differently in its second and later runs of one session: after a trunk route it ran 23 times slower, and with FIXED wires in the block it left nets unrouted after the antenna repair (runs R28 and R29). It also reads a saved wire at its layer's default width, whatever rule the wire has (run R31). The causes inside the router were not looked into further; the route stage works around them with sessions of their own and the width patches.
 - The EM limits of the technology LEF are stated for 105 C, and the slow corner is at 125 C (integration notes, Electromigration).
@@ -98,6 +102,7 @@ It runs `make ci`: the grade script and its fault case (`make grade-fault`), `si
 | `make views`, `make views-check` | the hand-off views and their read-back | R35 |
 | `make port-figures` | the port timing figures of the integration notes, one mode and corner a session, from the routed block and the views | R35 |
 | `make picture-routed` | the routed picture | R35 |
+| `make power-breakdown` | sign-off power by unit and by clock tree level (`scripts/power_breakdown.py`), in build/power | R40 |
 | `make ci` | the CI sequence | CI on the release commit |
 
 The flow runs at eight threads (`NUM_CORES`); the thread count is part of each stage's inputs. `build/` may be a link to a cache folder. The flow has no other options: the separate ECO stage, release 1.1's route stage and the route stage without its sizing passes were removed, since no run of this flow used them (an earlier release is rebuilt from its own commit, as run R33 showed).
