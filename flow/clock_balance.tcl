@@ -255,7 +255,18 @@ proc place_chains {roots} {
   puts "clock_balance: [dict size $chains] delay cell chains, $placed placed beside their roots, $apart of them more than 3 um away"
 }
 
-# Whether a buffer drives register and SRAM clock pins only
+# Whether a cell drives a net
+# The tree builder's dummy loads have no output net.
+proc drives_a_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a buffer drives register and SRAM clock pins only, dummy loads aside
 # A leaf pass pads such a buffer, and the early registers of a buffer that
 # also drives tree buffers one by one, since a pad in front of that buffer
 # would delay the whole tree below it.
@@ -267,7 +278,7 @@ proc drives_only_registers {inst} {
     foreach load [[$iterm getNet] getITerms] {
       if {[$load isInputSignal]} {
         set master [[$load getInst] getMaster]
-        if {![$master isSequential] && ![$master isBlock]} {
+        if {![$master isSequential] && ![$master isBlock] && [drives_a_net [$load getInst]]} {
           return 0
         }
       }

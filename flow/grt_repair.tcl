@@ -61,6 +61,15 @@ puts [format "grt: %d leaf trees, latest register arrival %.3f to %.3f ns after 
   [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
   [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
 
+# Stop when the registers spread over the skew bar
+# The routed spread follows the global route's (run R40: 0.342 and 0.350 ns,
+# run R44: 0.332 ns both), so a detailed route would not close it.
+set register_spread [expr {[tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]}]
+if {$register_spread > $::env(CLOCK_SKEW_LIMIT)} {
+  utl::error FLW 972 [format "grt: registers spread over %.3f ns after the balance, over the %.2f ns skew bar" \
+    $register_spread $::env(CLOCK_SKEW_LIMIT)]
+}
+
 # Repair slew, capacitance, setup and hold with the balanced tree
 # Setup and hold are repaired with margins here, since sign-off read setup
 # 0.12 ns and 0.18 ns worse than this stage did in runs R13 and R14, and hold
