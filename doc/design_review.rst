@@ -491,7 +491,9 @@ running the flow. Its rows are LB-1 to LB-7.
        leaf buffers were padded register by register (38 cells for 9) and
        their nets changed class.
      - Moderate
-     - Open. Loads that drive no net are left out of the test.
+     - Loads that drive no net are left out of the test (commit 7f4cac4).
+       On trial R42's global route database the pass then adds 59 cells in
+       46 chains instead of 88 in 75. Not yet in a full run.
      - Run R44
    * - LB-3
      - The pass fills deficits with sg13g2_buf_2 at a nominal 0.08 ns, which
@@ -506,8 +508,10 @@ running the flow. Its rows are LB-1 to LB-7.
        0.332 ns, and the stage went on to a 77-minute route that ended the
        same.
      - Moderate
-     - Open. The stage stops when the register spread after the pass is
-       over the skew bar.
+     - The global route stage stops when the register spread after the
+       pass is over the skew bar (commit 7f4cac4). Seen to stop once, in a
+       session on trial R42's database with the bar set to 0.10 ns. Not yet
+       in a full run.
      - Run R44
    * - LB-5
      - The specification makes a net a leaf net once it drives a register,

@@ -528,14 +528,17 @@ route and 0.350 ns routed. After the tree passes, one leaf pass on global
 routing parasitics therefore puts delay cells in front of every leaf buffer
 whose latest register ends more than 0.15 ns before the latest one, aiming at
 half the tolerance before it, and in front of each such register of a buffer
-whose loads are not all register or SRAM clock pins. Its chains stand beside
+whose loads are not all register or SRAM clock pins (the tree builder's
+dummy loads, which drive no net, aside). Its chains stand beside
 the leaf buffer or the register. The SRAM clock pins are left out of it. In
 run R44 the pass added 88 delay cells and raised the earliest register from
 2.525 to 2.675 ns, but a net that loses its only register to a pad becomes a
 trunk net, and one such net of lag group 1's tree detoured on Metal4 and
 Metal5 and set the registers at 0.332 ns, routed as well (review rows LB-1 to
 LB-7). Whether a net that feeds leaf buffers and also drives a register is a
-trunk is not yet stated here (row LB-5).
+trunk is not yet stated here (row LB-5). The global route stage stops when
+the registers spread over the 0.30 ns bar after the pass, since the routed
+spread follows the global route's.
 
 A trunk net is any clock net that drives no register or macro clock pin. It
 is routed on Metal4 and Metal5 only, with a rule of twice the technology
