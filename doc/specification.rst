@@ -789,8 +789,10 @@ against 1,912 and 482 in run R35. R40 is not closed: its lane 0 Q add
 misses setup at slow, one SRAM capture flop misses the slew limit, and the
 clock report's skew is over its bar (record of run R40). The
 lane taps, the leaf pass of the balance and the buffering in the route
-repair answer those misses, and the specification's power table moves to
-the run that closes them.
+repair answer those misses. Run R44, with all three, gives SIGNOFF PASS at
+89.53 mW (32.76 mW in the clock network), with setup at slow +0.030 ns, but
+its clock report fails at slow with a skew of 0.332 ns (see Clock
+distribution). The specification's power table moves to the run that closes.
 
 Grid sizing
 -----------

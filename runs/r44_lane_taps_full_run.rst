@@ -70,8 +70,100 @@ bar, set by the six registers of the detoured branch (2.80 to 2.872 ns; the
 next latest end before 2.80 ns). 84 registers end more than 0.30 ns before
 the latest. Without the detour the spread would be about 0.23 ns.
 
+Sign-off
+--------
+
+::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS hoodoo_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R40
+     - R44
+   * - Setup WNS func, slow / typical / fast
+     - -0.132 / +1.735 / +1.913 ns
+     - +0.030 / +1.763 / +1.912 ns
+   * - Setup WNS shift
+     - +0.927 / +3.422 / +4.817 ns
+     - +0.847 / +3.379 / +4.792 ns
+   * - Hold WNS, both modes
+     - +0.139 / +0.124 / +0.071 ns
+     - +0.197 / +0.129 / +0.047 ns
+   * - Slew over the limit
+     - 4 pins
+     - none
+   * - Skew among clk_core registers, slow / typical / fast
+     - 0.350 / 0.233 / 0.175 ns
+     - 0.332 / 0.286 / 0.247 ns
+   * - Power at typical, clock network
+     - 90.45 mW, 33.56 mW
+     - 89.53 mW, 32.76 mW
+   * - Lags, group and top, lane datapaths, lane banks
+     - 33.4, 3.7, 6.8, 6.5 mW
+     - 33.4, 3.8, 6.7, 6.4 mW
+   * - Readout, input and sequencer; registers, bridge and code memory
+     - 4.3, 2.2 mW
+     - 4.3, 2.2 mW
+   * - Trunk nets, balancing delay cells
+     - 1,082, 308
+     - 1,018, 310
+   * - Static IR drop
+     - 0.26% (3.09 mV)
+     - 0.23% (2.78 mV)
+   * - Wire length
+     - 4,277,420 um
+     - 4,278,070 um
+
+The lane taps cost no power: the clock network is 0.8 mW below R40's. The
+only miss of R44 is the clock report's skew at slow.
+
 A pad in front of the only register of a buffer that also drives tree
-buffers is therefore the fault. Keeping the latest register of every such
+buffers is the fault. Keeping the latest register of every such
 buffer unpadded, tried on trial R42's global route database, left the lone
 early registers where they were and the registers at 2.503 to 2.870 ns
 (0.367 ns), so that form does not close the bar either.
+
+Trial R45, a tree pass after the leaf pass
+------------------------------------------
+
+Commit 0180a93 (branch work, not on main's flow) from R44's placement: a
+tree-level pass after the leaf pass, to pad the other trees up to a branch
+that the leaf pass delays, and a first form of the later clocks for the last
+setup endpoints.
+
+::
+
+   grt: balance over 55 leaf trees, latest register arrival 2.714 to 3.007 ns
+   grt: 90 delay cells added
+   grt: 55 leaf trees, latest register arrival 2.879 to 3.065 ns after the balance, registers 2.728 to 3.065 ns
+   Signal 11 received
+
+The tree pass added 90 cells and its own incremental route left the trees
+spread over 0.186 ns and the registers over 0.337 ns, so it was dropped.
+The session then crashed in the later-clock pass, which read timing paths
+after editing the netlist. That pass was corrected (paths read first) and
+judged in a session on R44's global route database only (commit 2557771).
+
+Trial R46, the leaf pass without the dummy loads
+------------------------------------------------
+
+Commit 0e49a36 from R44's placement, through the global route, beside R44's
+sign-off. The tree builder's dummy loads no longer count as tree buffers
+(review row LB-2), and the stage stops when the registers spread over the
+skew bar (row LB-4):
+
+::
+
+   grt: 55 leaf trees, latest register arrival 2.714 to 3.056 ns after the balance, registers 2.675 to 3.056 ns
+   [ERROR FLW-0972] grt: registers spread over 0.382 ns after the balance, over the 0.30 ns skew bar
+
+The stop works as it must, 13 minutes into the stage instead of after the
+route. The pass still pads lone registers on nets that then become trunk
+nets, and the latest register ended later than in R44, so the dummy loads
+were not the cause of the detour. Row LB-1 stays open.

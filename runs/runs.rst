@@ -507,3 +507,36 @@ stood before their first commit (c440b7a).
      - not routed
      - n/a
      - r41_lane_taps_trials.rst
+   * - R44
+     - 5572122 from an empty folder
+     - 40
+     - GDS; SIGNOFF PASS (29); clock report fails (skew 0.332 ns at slow); 89.53 mW
+     - +0.030 (sign-off, slow, func)
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 1,138,474 cells, 819,622 macros
+     - r44_lane_taps_full_run.rst
+   * - R45
+     - 0180a93 (a tree pass after the leaf pass), from R44's placement
+     - 40
+     - global route (trial), crashed (signal 11) in its later-clock pass
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not routed; registers spread 0.337 ns after the extra tree pass
+     - n/a
+     - r44_lane_taps_full_run.rst
+   * - R46
+     - 0e49a36, from R44's placement
+     - 40
+     - global route (trial), stopped by its own skew check (FLW-0972)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not routed; registers spread 0.382 ns after the balance
+     - n/a
+     - r44_lane_taps_full_run.rst
