@@ -31,6 +31,7 @@ Main's latest full run against release 2.1, both from sign-off and the clock rep
 | Trunk nets, balancing delay cells | 1,912, 482 | 1,018, 310 |
 | Static IR drop, worst | 0.45% (5.41 mV) | 0.23% (2.78 mV) |
 | Router markers, DRC, LVS | 0, 0, clean | 0, 0, clean |
+| Own checks | every one passes | floorplan, trunk width (0 of 1,018 nets), trunk spacing (0 places), scan shift, four-state and EM (worst ratio 0.400) pass; clock report fails at slow |
 
 The table below gives release 2.1's figures against every target.
 
