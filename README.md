@@ -16,7 +16,7 @@ The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad ses
 
 CI (`bash .ci/run`) passes on commit 55995ae in a fresh clone with an empty HOME and an empty build folder, in 19 min 8 s beside a flow run at eight threads: the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check and its fault case, and the early sign-off run on the placed database.
 
-Main's latest full run against release 2.1, both from sign-off and the clock report:
+Main's latest full run against release 2.1, both from sign-off and the clock report (the routed block of R44 is `doc/images/routed_r44.png`, made by `make picture-routed`):
 
 | Figure | R35 (release 2.1, 1f8fa1c) | R44 (main, 5572122) |
 |---|---|---|
@@ -32,6 +32,7 @@ Main's latest full run against release 2.1, both from sign-off and the clock rep
 | Static IR drop, worst | 0.45% (5.41 mV) | 0.23% (2.78 mV) |
 | Router markers, DRC, LVS | 0, 0, clean | 0, 0, clean |
 | Own checks | every one passes | floorplan, trunk width (0 of 1,018 nets), trunk spacing (0 places), scan shift, four-state and EM (worst ratio 0.400) pass; clock report fails at slow |
+| Hand-off views | built and read back | `make views`, `make views-check`, `make views-check-fault`, `make port-figures` and the trunk fault targets pass on the R44 database |
 
 The table below gives release 2.1's figures against every target.
 
