@@ -14,7 +14,7 @@ The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad ses
 
 **Main is ahead of release 2.1 and is not signed off.** It carries the power recovery toward the specification's 100 mW: clock gates for the registers that load on events (one gate per lag group, the group dump registers, the readout lines, the input FIFO, the sequencer's next code word and the bridge's read data), one clock tap per lane for its registers and banks, a move of lane cells back to their side of the core center after global placement, a leaf pass of the global-route clock balance, and a buffer at the output of a driver that the route repair cannot size further. The function at the ports is unchanged and the testbench is the locked one of release 2.0. Run R40 (commit c48c0f9, the clock gating alone) signs off power at **90.45 mW** at typical on the sustained workload, against 118.59 mW in R35, 33.6 mW of it in the clock network against 56.1 mW. R40 is not closed: SIGNOFF FAIL (27 passed; failed slack and electrical) on the lane 0 Q add (-0.132 ns at slow in func) and four pins of one net over the slew limit, and the clock report's skew at slow is 0.350 ns, over its 0.30 ns bar (runs/r40_gated_full_run.rst). Run R44 (commit 5572122, with the lane taps, the leaf pass and the route buffering) gives **SIGNOFF PASS** (29 passed; not applicable: frozen, rebuilt, levels, faults and record) at **89.53 mW**, with setup at slow in func +0.030 ns and hold at fast +0.047 ns, but its own clock report fails at slow: the registers spread over 0.332 ns against the 0.30 ns bar, set by one branch of lag group 1's tree that the leaf pass turned into a trunk net and that then detoured (runs/r44_lane_taps_full_run.rst). R44 is therefore not signed off either. Main's flow differs from R44's in the leaf pass only, which now leaves the tree builder's dummy loads aside and stops the global route when the registers spread over the bar (commit 7f4cac4, trial R46, which stopped at 0.382 ns as it must). Release 2.2 waits for a run that closes.
 
-CI (`bash .ci/run`) passes on commit 55995ae in a fresh clone with an empty HOME and an empty build folder, in 19 min 8 s beside a flow run at eight threads: the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check and its fault case, and the early sign-off run on the placed database.
+CI (`bash .ci/run`) passes on commit 5d266e8 in a fresh clone with an empty HOME and an empty build folder, in 18 min 6 s beside a flow run at eight threads (the commits after it add a picture and change documents only): the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check and its fault case, and the early sign-off run on the placed database.
 
 Main's latest full run against release 2.1, both from sign-off and the clock report (the routed block of R44 is `doc/images/routed_r44.png`, made by `make picture-routed`):
 
