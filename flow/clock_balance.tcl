@@ -311,6 +311,10 @@ proc balance_pass {leaf stage} {
     set root [$block findInst $name]
     if {$leaf && ![drives_only_registers $root]} {
       # Pad the early registers on this buffer one by one
+      # A net left with no sink would become a trunk net after the tree
+      # stage (review row LB-1), so such a net keeps its registers unpadded.
+      set early {}
+      set sinks 0
       foreach iterm [$root getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
           continue
@@ -318,23 +322,38 @@ proc balance_pass {leaf stage} {
         foreach load [[$iterm getNet] getITerms] {
           set register [$load getInst]
           set register_name [$register getName]
-          if {![$load isInputSignal] || ![dict exists $::register_arrivals $register_name]} {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          if {[[$register getMaster] isBlock] || [dict exists $::register_arrivals $register_name]} {
+            incr sinks
+          }
+          if {![dict exists $::register_arrivals $register_name]} {
             continue
           }
           set register_arrival [dict get $::register_arrivals $register_name]
-          if {$latest - $register_arrival <= $limit} {
-            continue
+          if {$latest - $register_arrival > $limit} {
+            lappend early $register
           }
-          set register_deficit [expr {$latest - $register_arrival - $limit / 2.0}]
-          foreach {cell_name delay} $::env(CLOCK_BALANCE_CELLS) {
-            while {$register_deficit >= $delay} {
-              pad_root $register $cell_name [incr ::clock_pad_count]
-              set register_deficit [expr {$register_deficit - $delay}]
-              incr added
-            }
-          }
-          lappend padded $register
         }
+      }
+      if {[llength $early] == $sinks} {
+        puts "$stage: [llength $early] early registers on [$root getName] left unpadded, since its net would keep no sink"
+        incr ::unpadded [llength $early]
+        continue
+      }
+      foreach register $early {
+        set register_name [$register getName]
+        set register_arrival [dict get $::register_arrivals $register_name]
+        set register_deficit [expr {$latest - $register_arrival - $limit / 2.0}]
+        foreach {cell_name delay} $::env(CLOCK_BALANCE_CELLS) {
+          while {$register_deficit >= $delay} {
+            pad_root $register $cell_name [incr ::clock_pad_count]
+            set register_deficit [expr {$register_deficit - $delay}]
+            incr added
+          }
+        }
+        lappend padded $register
       }
       continue
     }
@@ -347,12 +366,13 @@ proc balance_pass {leaf stage} {
     }
     lappend padded $root
   }
-  puts "$stage: $added delay cells added"
+  puts "$stage: $added delay cells added, $::unpadded early registers left unpadded"
   place_chains $padded
   return $added
 }
 
 # Number new delay cells after the existing ones
+set ::unpadded 0
 set ::clock_pad_count 0
 foreach inst [$block getInsts] {
   if {[regexp {^clk_core_pad([0-9]+)$} [$inst getName] -> index]} {

@@ -44,8 +44,17 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Move the registers off the nets of tree buffers
+source flow/tree_registers.tcl
+
 # Split the clock nets over the fanout limit
-source flow/clock_split.tcl
+# A clone loads the net above it, which can then be over the limit itself.
+for {set round 0} {$round < 4} {incr round} {
+  source flow/clock_split.tcl
+  if {$clones == 0} {
+    break
+  }
+}
 
 # Balance the leaf trees
 source flow/clock_balance.tcl
