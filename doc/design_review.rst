@@ -52,6 +52,13 @@ run. It was reviewed the same way afterwards, from the requirements, the
 specification, the change and R44's netlist, guides and reports, without
 running the flow. Its rows are LB-1 to LB-7.
 
+The move of the registers that hang on nets of tree buffers to a leaf
+buffer below them, at the tree stage, was reviewed before its full run
+(R47), from the requirements, the specification, the change, R44's logs and
+final DEF, and the tree stage and global route log of trial T47. The flow
+was not run for the review. Its rows are TR-1 to TR-8. Rows TR-1, TR-2,
+TR-4 and TR-6 were answered in the change before R47 started.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 30 25
@@ -480,12 +487,14 @@ running the flow. Its rows are LB-1 to LB-7.
        10,382 um. One of them, in lag group 1's tree, grew from 590 to
        1,966 um and set the routed skew at 0.332 ns at slow.
      - Serious
-     - Open. No register pad that changes a net's class, together with a
-       class change made at the tree stage so that the tree passes see the
-       Metal4 and Metal5 routes, or a measurement after the trunk rule that
-       takes back harmful pads. Keeping one register unpadded per net left
-       0.367 ns on trial R42's database.
-     - Run R44
+     - The tree stage moves each register on a net of tree buffers to a
+       leaf buffer below it, so the class change is made before the trunk
+       rule and the tree passes see the Metal4 and Metal5 routes, and the
+       leaf pass pads no register whose net would keep no sink (commit
+       e818467, rows TR-1 to TR-8). Keeping one register unpadded per net
+       had left 0.367 ns on trial R42's database. Trial T47: 0.194 ns on the
+       global route. Open until the routed skew of run R47.
+     - Runs R44 and R47
    * - LB-2
      - The tree builder's dummy loads count as tree buffers, so nine lane 3
        leaf buffers were padded register by register (38 cells for 9) and
@@ -519,9 +528,11 @@ running the flow. Its rows are LB-1 to LB-7.
        drive one or two registers. Whether such a net is a trunk is not
        stated.
      - Moderate
-     - Open. The specification says which, and the tree stage counts such
-       nets.
-     - Run R44
+     - Such a net is a trunk, since it lies above the last buffer level,
+       and the tree stage moves its registers to leaf buffers and counts the
+       nets and registers (commit e818467). The specification states it
+       (row TR-7).
+     - Run R47 tree stage log
    * - LB-6
      - A pad makes its register capture later, so the paths into it lose
        hold. R44's hold repair on the global route started at -0.012 ns on
@@ -536,3 +547,66 @@ running the flow. Its rows are LB-1 to LB-7.
      - Minor
      - Corrected from run R44.
      - Run R44
+   * - TR-1
+     - The leaf buffer was chosen by distance alone, so 9 of the 16 moves on
+       R44's tree took a full leaf net to 9 or 10 loads and made the split
+       put a clone on the net above it, which the split visits only once and
+       can leave at 9 loads, over the fanout limit of 8.
+     - Moderate
+     - The move takes the nearest leaf buffer with fewer than 8 loads (5 of
+       16 moves on R44's tree still find every leaf below full), and the
+       split repeats until it splits no net (commit e818467). Tried on R44's
+       tree database: 5 splits, then none, and no clock net over 8 loads.
+     - Run R47 tree stage log
+   * - TR-2
+     - A register with no leaf buffer below its net, or whose net drives
+       only inverters or clock gates, stays, and that net is a trunk by the
+       requirements but a leaf net by the trunk rule.
+     - Moderate
+     - The tree stage stops with FLW-0973 when a register is left (commit
+       e818467). R44's tree and trial T47 left none.
+     - Run R47 tree stage log
+   * - TR-3
+     - The gain is shown on the global route only. T47's registers spread
+       over 0.194 ns after the balance, against 0.382 ns in trial R46, with
+       18 leaf pass cells against 88 and the leaf net count unchanged.
+     - Moderate
+     - Open until the routed block of run R47 shows the skew within 0.30 ns
+       at slow and the trunk checks pass.
+     - Run R47
+   * - TR-4
+     - The distance from a moved register to its leaf buffer is unbounded
+       (24 to 229 um on R44's tree) and was not logged.
+     - Minor
+     - Every move is logged with its distance and the leaf's load count.
+       The clock slew bar of 0.4 ns at sign-off covers the longer leaf nets.
+     - Run R47 tree stage log and clock report
+   * - TR-5
+     - A moved register captures about one buffer level later, so the
+       paths into it lose hold and the paths out of it lose setup.
+     - Minor
+     - Hold at slow and fast in both modes and setup at slow in func at
+       sign-off.
+     - Run R47
+   * - TR-6
+     - The leaf pass guard reported the registers that it leaves unpadded
+       on one line per net only.
+     - Minor
+     - Each pass line now gives the count of registers left unpadded.
+     - Run R47 global route log
+   * - TR-7
+     - The specification did not say whether a net that feeds leaf buffers
+       and drives a register is a trunk (row LB-5).
+     - Minor
+     - The specification now says that such a net is above the last buffer
+       level and so a trunk, and that the tree stage moves its registers
+       down, so that every clock net drives tree cells only or sinks only.
+     - Specification, Clock distribution
+   * - TR-8
+     - In T47 the SRAM clock pins arrive up to 0.12 ns earlier after the
+       tree stage (2.149 ns against 2.270 ns at the earliest, placement
+       parasitics), although none moved. The tree passes added one delay
+       cell fewer, which is the likely cause; it was not checked.
+     - Minor
+     - The SRAM read setup and the bank input hold at sign-off.
+     - Run R47

@@ -520,25 +520,36 @@ at the nearest free sites beside their tap buffer or clock gate. The skew among 
 stay within 0.30 ns at slow on the routed block, as the clock report measures
 it at every corner.
 
-The gated tree of a lag group spans the group, and the tree builder hangs
-single registers on buffers that also drive tree buffers, so the registers
-of one tree spread by up to 0.23 ns, which the balance of the trees' latest
+The gated tree of a lag group spans the group, so its registers spread by
+up to 0.23 ns inside the one tree, which the balance of the trees' latest
 arrivals leaves. In run R40 the registers spread over 0.342 ns on the global
 route and 0.350 ns routed. After the tree passes, one leaf pass on global
 routing parasitics therefore puts delay cells in front of every leaf buffer
 whose latest register ends more than 0.15 ns before the latest one, aiming at
-half the tolerance before it, and in front of each such register of a buffer
-whose loads are not all register or SRAM clock pins (the tree builder's
-dummy loads, which drive no net, aside). Its chains stand beside
-the leaf buffer or the register. The SRAM clock pins are left out of it. In
-run R44 the pass added 88 delay cells and raised the earliest register from
-2.525 to 2.675 ns, but a net that loses its only register to a pad becomes a
-trunk net, and one such net of lag group 1's tree detoured on Metal4 and
-Metal5 and set the registers at 0.332 ns, routed as well (review rows LB-1 to
-LB-7). Whether a net that feeds leaf buffers and also drives a register is a
-trunk is not yet stated here (row LB-5). The global route stage stops when
-the registers spread over the 0.30 ns bar after the pass, since the routed
+half the tolerance before it. Its chains stand beside the leaf buffer. The
+SRAM clock pins are left out of it. The global route stage stops when the
+registers spread over the 0.30 ns bar after the pass, since the routed
 spread follows the global route's.
+
+The tree builder also hangs single registers on buffers that also drive
+tree buffers (13 nets with 16 registers in run R44's tree). Such a net lies
+above the last buffer level before the leaves, so it is a trunk. Its
+registers end about one buffer level early, and in run R44 the leaf pass
+padded them one by one after the trunk rule had been assigned. A net that
+lost its only register to a pad became a trunk net on Metal4 and Metal5,
+and one of them, in lag group 1's tree, detoured from 590 to 1,966 um of
+guides and set the routed skew at 0.332 ns (review rows LB-1 and LB-5).
+The tree stage therefore moves each such register to the nearest leaf
+buffer below its net that has fewer than 8 loads, through buffers only, so
+that no register changes its clock edge or gate. Every clock net then
+drives tree cells only or sinks only before the trunk rule is assigned, and
+the stage stops if a register is left on a net of tree cells. The clock
+split repeats until no clock net is over 8 loads. For a net whose loads are
+not all register or SRAM clock pins (the tree builder's dummy loads, which
+drive no net, aside) the leaf pass pads early registers one by one, unless
+the net would keep no sink. In trial T47, from run R44's placement, the
+registers spread over 0.194 ns after the leaf pass (2.661 to 2.855 ns),
+which added 18 delay cells against 88 in R44 (review rows TR-1 to TR-8).
 
 A trunk net is any clock net that drives no register or macro clock pin. It
 is routed on Metal4 and Metal5 only, with a rule of twice the technology
