@@ -174,15 +174,16 @@ export OR_SEED = 7
 # Sizing on the extracted wires: slew to 10% under its limit, setup to 0.02 ns
 # at every corner in up to three rounds of the failing paths, each change
 # worth at least 2 ps, hold kept at or above 0.02 ns (or where it stood), and
-# no resized cell moved more than 5 um; two passes of sizing, route and
-# extraction.
+# no resized cell moved more than 5 um (a cell that would move further tries
+# the sizes between); up to three passes of sizing, route and extraction,
+# since run R47 still gained in its second and last pass.
 export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.02
 export ECO_SETUP_ROUNDS = 3
 export ECO_MIN_GAIN = 0.002
 export ECO_MAX_MOVE_UM = 5
-export ECO_PASSES = 2
+export ECO_PASSES = 3
 export ECO_BUFFER_CELL = sg13g2_buf_8
 # Capacitance of the extracted wires at each corner, against the nominal rules,
 # as sign-off takes it

@@ -324,6 +324,28 @@ proc eco_place {names places} {
   return [expr {!$far}]
 }
 
+# Try the sizes between a cell's old size and its chosen one, largest first
+# A cell that cannot grow to its best size where it stands can often take a
+# size between. In run R47 a sg13g2_buf_1 on the lane 0 window add would have
+# moved 11.3 um as sg13g2_buf_8 and was put back, leaving setup at -0.35 ns.
+# Each size must pass the acceptance rule against the old size. Returns the
+# size kept, or "" with the cell put back.
+proc eco_size_between {name master chosen places} {
+  set all [eco_sizes $master]
+  set between [lrange $all [expr {[lsearch -exact $all $master] + 1}] [expr {[lsearch -exact $all $chosen] - 1}]]
+  eco_put_back $name $master [dict get $places $name]
+  set before [eco_figures]
+  foreach size [lreverse $between] {
+    replace_cell $name $size
+    if {[eco_better $before [eco_figures] $::env(ECO_HOLD_MARGIN)] && [eco_place [list $name] $places]} {
+      puts "eco: $name kept as $size"
+      return $size
+    }
+    eco_put_back $name $master [dict get $places $name]
+  }
+  return ""
+}
+
 proc eco_legalize {changes places} {
   set block [ord::get_db_block]
   set locked {}
@@ -346,8 +368,8 @@ proc eco_legalize {changes places} {
       set inst [$block findInst $name]
       replace_cell $name [dict get $sizes $name]
       $inst setPlacementStatus PLACED
-      if {![eco_place [list $name] $places]} {
-        eco_put_back $name $master [dict get $places $name]
+      if {![eco_place [list $name] $places]
+          && [eco_size_between $name $master [dict get $sizes $name] $places] eq ""} {
         lappend reverted $name
         puts "eco: $name put back as $master"
       }
