@@ -294,13 +294,17 @@ proc eco_fix_setup {changes_var} {
 
 # Legalize the resized cells and put back those that would move too far
 # Every other cell is locked. A cell that moves more than ECO_MAX_MOVE_UM, or
-# finds no place, is given its old size and place again. When the placer
+# finds no place, is given its old size, place and orientation again (a cell
+# put back without its orientation after a move to another row left its
+# supply pins off the rails in run R47). When the placer
 # fails on the whole set, the cells are legalized one at a time. Returns the
 # names of the cells put back.
 proc eco_put_back {name master place} {
   set inst [[ord::get_db_block] findInst $name]
   replace_cell $name $master
-  $inst setLocation {*}$place
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 

@@ -55,8 +55,8 @@ proc route_repair_edit {pass} {
   set cells [dict create]
   set places [dict create]
   foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    dict set places [$inst getName] [$inst getLocation]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
 
   # Size drivers for slew and capacitance, and cells on failing setup paths
@@ -114,7 +114,7 @@ proc route_repair_edit {pass} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
       lappend changed $inst
     }
   }
