@@ -540,3 +540,25 @@ stood before their first commit (c440b7a).
      - not routed; registers spread 0.382 ns after the balance
      - n/a
      - r44_lane_taps_full_run.rst
+   * - T47
+     - e818467's first form (registers to the nearest leaf buffer), from R44's placement
+     - 40
+     - detailed route (trial)
+     - +0.027 (route stage, slow, before its last reroute)
+     - 0
+     - +0.070 (fast)
+     - 0
+     - not finished; routed skew 0.222 ns at slow (clock report, slow only)
+     - n/a
+     - r47_tree_registers_full_run.rst
+   * - R47
+     - e818467 from an empty folder
+     - 40
+     - finish, stopped on PSM-0069 (a cell put back without its orientation); clock report PASS (0.209 / 0.180 / 0.156 ns)
+     - -0.351 (route stage, slow)
+     - -2.656
+     - +0.069 (fast)
+     - 0
+     - 0 router markers; no sign-off
+     - n/a
+     - r47_tree_registers_full_run.rst
