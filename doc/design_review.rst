@@ -493,8 +493,10 @@ TR-4 and TR-6 were answered in the change before R47 started.
        leaf pass pads no register whose net would keep no sink (commit
        e818467, rows TR-1 to TR-8). Keeping one register unpadded per net
        had left 0.367 ns on trial R42's database. Trial T47: 0.194 ns on the
-       global route. Open until the routed skew of run R47.
-     - Runs R44 and R47
+       global route. Routed, run R47 read 0.209, 0.180 and 0.156 ns at
+       slow, typical and fast, and run R48 the same, with the trunk and
+       trunk spacing checks passing.
+     - Runs R44, R47 and R48
    * - LB-2
      - The tree builder's dummy loads count as tree buffers, so nine lane 3
        leaf buffers were padded register by register (38 cells for 9) and
@@ -571,9 +573,9 @@ TR-4 and TR-6 were answered in the change before R47 started.
        over 0.194 ns after the balance, against 0.382 ns in trial R46, with
        18 leaf pass cells against 88 and the leaf net count unchanged.
      - Moderate
-     - Open until the routed block of run R47 shows the skew within 0.30 ns
-       at slow and the trunk checks pass.
-     - Run R47
+     - Closed. Routed skew 0.209 / 0.180 / 0.156 ns in runs R47 and R48,
+       trunk checks PASS in R48 (977 trunk nets, 0 spacing places).
+     - Runs R47 and R48
    * - TR-4
      - The distance from a moved register to its leaf buffer is unbounded
        (24 to 229 um on R44's tree) and was not logged.
@@ -585,9 +587,9 @@ TR-4 and TR-6 were answered in the change before R47 started.
      - A moved register captures about one buffer level later, so the
        paths into it lose hold and the paths out of it lose setup.
      - Minor
-     - Hold at slow and fast in both modes and setup at slow in func at
-       sign-off.
-     - Run R47
+     - Met in run R48: hold +0.235 / +0.152 / +0.068 ns in both modes,
+       setup at slow in func +0.030 ns.
+     - Run R48
    * - TR-6
      - The leaf pass guard reported the registers that it leaves unpadded
        on one line per net only.

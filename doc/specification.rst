@@ -550,6 +550,8 @@ drive no net, aside) the leaf pass pads early registers one by one, unless
 the net would keep no sink. In trial T47, from run R44's placement, the
 registers spread over 0.194 ns after the leaf pass (2.661 to 2.855 ns),
 which added 18 delay cells against 88 in R44 (review rows TR-1 to TR-8).
+Routed, runs R47 and R48 read 0.209, 0.180 and 0.156 ns at slow, typical and
+fast, against 0.332, 0.286 and 0.247 ns in R44.
 
 A trunk net is any clock net that drives no register or macro clock pin. It
 is routed on Metal4 and Metal5 only, with a rule of twice the technology
@@ -803,7 +805,48 @@ lane taps, the leaf pass of the balance and the buffering in the route
 repair answer those misses. Run R44, with all three, gives SIGNOFF PASS at
 89.53 mW (32.76 mW in the clock network), with setup at slow +0.030 ns, but
 its clock report fails at slow with a skew of 0.332 ns (see Clock
-distribution). The specification's power table moves to the run that closes.
+distribution). Run R48 moves the registers off the nets of tree buffers at
+the tree stage and closes, and the tables below give its sign-off power at
+typical on the sustained workload (``make power-breakdown``). The reset
+synchronizers and the scan lockup latch (0.02 mW) count with the registers
+and bridge.
+
+=====================================  ==========  ==========
+Unit                                   Run R35     Run R48
+=====================================  ==========  ==========
+Clock network                          56.1 mW     32.6 mW
+Array lags (five groups of eight)      33.1 mW     33.4 mW
+Array group and top level              6.5 mW      3.8 mW
+Lane datapaths (four)                  6.8 mW      6.7 mW
+Lane banks (eight SRAMs and their      6.5 mW      6.4 mW
+capture registers)
+Readout                                3.1 mW      1.5 mW
+Input                                  2.2 mW      1.2 mW
+Sequencer                              1.8 mW      1.7 mW
+Registers and bridge                   2.0 mW      1.8 mW
+Code memory                            0.4 mW      0.4 mW
+Total                                  118.6 mW    89.35 mW
+=====================================  ==========  ==========
+
+=======================================  ======  ==========  ==========
+Clock level, run R48                     Nets    Power       Wire
+=======================================  ======  ==========  ==========
+Root, H-tree and taps                    89      1.7 mW      2.2 pF
+Lane taps                                4       0.1 mW      0.1 pF
+Gate feeders and clock gates             25      0.4 mW      0.5 pF
+Balancing delay cells                    224     0.9 mW      0.2 pF
+Tap leaf trees, upper and leaf nets      545     15.6 mW     8.8 pF
+Gated leaf trees, upper and leaf nets    1,319   13.0 mW     25.7 pF
+Dummy loads, ``clk_reg`` tree            30      0.9 mW      0.5 pF
+=======================================  ======  ==========  ==========
+
+In run R48, 1,940 ``clk_core`` register clock pins (17 of them SRAM clock
+pins) see every edge and 6,035 are behind a clock gate. The tree has 977
+trunk nets and 224 balancing delay cells, against 1,912 and 482 in run R35,
+and 38.0 pF of clock wire against 57.6 pF. The gating saved 28.1 mW (run
+R40 against R35), and the lane taps, the register move and the fewer delay
+cells of R48 saved 1.1 mW more, 1.0 mW of it in the clock network (R48
+against R40).
 
 Grid sizing
 -----------

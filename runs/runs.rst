@@ -562,3 +562,14 @@ stood before their first commit (c440b7a).
      - 0 router markers; no sign-off
      - n/a
      - r47_tree_registers_full_run.rst
+   * - R48
+     - 0722b84 from an empty folder
+     - 40
+     - GDS; SIGNOFF PASS (29); every own check passes; 89.35 mW
+     - +0.030 (sign-off, slow, func)
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 1,137,930 cells, 819,622 macros
+     - r48_route_sizing_full_run.rst

@@ -12,27 +12,29 @@ The picture is the routed block of run R35 (`flow/image.tcl`): the correlator ar
 
 The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad session of its own (`flow/trunk_route.tcl`), and copied into the route stage as FIXED wires, each segment with a patch of its own shape so that the detailed router reads it at the rule's width. The router keeps other nets only at the LEF's spacing from a FIXED wire, so each trunk wire, patch and Via4 landing gets an obstruction 0.21 um wider on every side for the block's route, which the last round of the stage removes (runs R34 and R35). Every later antenna round and sizing pass runs in a session of its own on the saved database (`flow/route_round.tcl`). Runs R28 to R31 record the steps to the trunk route.
 
-**Main is ahead of release 2.1 and is not signed off.** It carries the power recovery toward the specification's 100 mW: clock gates for the registers that load on events (one gate per lag group, the group dump registers, the readout lines, the input FIFO, the sequencer's next code word and the bridge's read data), one clock tap per lane for its registers and banks, a move of lane cells back to their side of the core center after global placement, a leaf pass of the global-route clock balance, and a buffer at the output of a driver that the route repair cannot size further. The function at the ports is unchanged and the testbench is the locked one of release 2.0. Run R40 (commit c48c0f9, the clock gating alone) signs off power at **90.45 mW** at typical on the sustained workload, against 118.59 mW in R35, 33.6 mW of it in the clock network against 56.1 mW. R40 is not closed: SIGNOFF FAIL (27 passed; failed slack and electrical) on the lane 0 Q add (-0.132 ns at slow in func) and four pins of one net over the slew limit, and the clock report's skew at slow is 0.350 ns, over its 0.30 ns bar (runs/r40_gated_full_run.rst). Run R44 (commit 5572122, with the lane taps, the leaf pass and the route buffering) gives **SIGNOFF PASS** (29 passed; not applicable: frozen, rebuilt, levels, faults and record) at **89.53 mW**, with setup at slow in func +0.030 ns and hold at fast +0.047 ns, but its own clock report fails at slow: the registers spread over 0.332 ns against the 0.30 ns bar, set by one branch of lag group 1's tree that the leaf pass turned into a trunk net and that then detoured (runs/r44_lane_taps_full_run.rst). R44 is therefore not signed off either. Main's flow differs from R44's in the leaf pass only, which now leaves the tree builder's dummy loads aside and stops the global route when the registers spread over the bar (commit 7f4cac4, trial R46, which stopped at 0.382 ns as it must). Release 2.2 waits for a run that closes.
+**Main closes at run R48 (commit 0722b84): SIGNOFF PASS and every own check passes, at 89.35 mW.** Run R48 built commit 0722b84 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r48_route_sizing_full_run.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record. The own checks pass: floorplan, trunk width and layers, trunk spacing (0 places beside the 977 trunk nets), clock report (skew 0.209 / 0.180 / 0.156 ns at slow / typical / fast against the 0.30 ns bar), scan shift, four-state and EM (worst ratio 0.398). Sign-off power at typical on the sustained workload is **89.35 mW** against 118.59 mW in release 2.1 (R35), 32.58 mW of it in the clock network against 56.13 mW. Main carries the power recovery: clock gates for the registers that load on events (one gate per lag group, the group dump registers, the readout lines, the input FIFO, the sequencer's next code word and the bridge's read data), one clock tap per lane for its registers and banks, a move of lane cells back to their side of the core center after global placement, a leaf pass of the global-route clock balance, the move of registers that hang on nets of tree buffers to a leaf buffer below them at the tree stage, and a route repair that buffers a driver it cannot size further and tries the sizes between when a cell cannot grow in place. The function at the ports is unchanged and the testbench is the locked one of release 2.0. `runs/signoff.csv` holds R48's figures. Release 2.2 is not made yet: its `signoff run --release` on R48's build folder has not been run, and the integration notes still give R35's figures. Release 2.1 stays the released block until then.
+
+The runs on the way: R40 (c48c0f9, the gating alone) failed slack, slew and the skew bar (0.350 ns); R44 (5572122, lane taps, leaf pass, route buffering) gave SIGNOFF PASS at 89.53 mW but a skew of 0.332 ns, set by a net that a leaf pass pad turned into a trunk net, which then detoured (runs/r44_lane_taps_full_run.rst); R47 (e818467, registers moved off the tree nets) brought the routed skew to 0.209 ns but ended the route stage at -0.351 ns, since a cell that the sizing grew was put back, and its finish stage stopped on a cell put back without its orientation (runs/r47_tree_registers_full_run.rst). R48 fixes both in the route repair.
 
 CI (`bash .ci/run`) passes on commit 5d266e8 in a fresh clone with an empty HOME and an empty build folder, in 18 min 6 s beside a flow run at eight threads (the commits after it add a picture and change documents only): the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check and its fault case, and the early sign-off run on the placed database.
 
-Main's latest full run against release 2.1, both from sign-off and the clock report (the routed block of R44 is `doc/images/routed_r44.png`, made by `make picture-routed`):
+Main's closed run against release 2.1, both from sign-off and the clock report (the routed block of R44, whose floorplan and tree R48 shares except for the register move, is `doc/images/routed_r44.png`):
 
-| Figure | R35 (release 2.1, 1f8fa1c) | R44 (main, 5572122) |
+| Figure | R35 (release 2.1, 1f8fa1c) | R48 (main, 0722b84) |
 |---|---|---|
 | Sign-off | SIGNOFF PASS, 29 | SIGNOFF PASS, 29 |
-| Power at typical, sustained workload | 118.59 mW (clock network 56.13 mW) | 89.53 mW (clock network 32.76 mW) |
-| Setup func, slow / typical / fast | +0.027 / +1.775 / +1.926 ns | +0.030 / +1.763 / +1.912 ns |
-| Setup shift | +1.333 / +3.663 / +4.973 ns | +0.847 / +3.379 / +4.792 ns |
-| Hold, slow / typical / fast, both modes | +0.120 / +0.085 / +0.015 ns | +0.197 / +0.129 / +0.047 ns |
-| Skew among clk_core registers, slow / typical / fast | 0.230 / 0.167 / 0.131 ns (PASS) | 0.332 / 0.286 / 0.247 ns (FAIL at slow) |
-| clk_core register insertion at slow | 2.524 to 2.755 ns | 2.540 to 2.872 ns |
+| Power at typical, sustained workload | 118.59 mW (clock network 56.13 mW) | 89.35 mW (clock network 32.58 mW) |
+| Setup func, slow / typical / fast | +0.027 / +1.775 / +1.926 ns | +0.030 / +1.875 / +1.909 ns |
+| Setup shift | +1.333 / +3.663 / +4.973 ns | +0.867 / +3.387 / +4.797 ns |
+| Hold, slow / typical / fast, both modes | +0.120 / +0.085 / +0.015 ns | +0.235 / +0.152 / +0.068 ns |
+| Skew among clk_core registers, slow / typical / fast | 0.230 / 0.167 / 0.131 ns | 0.209 / 0.180 / 0.156 ns |
+| clk_core register insertion, slow / typical / fast | 2.524-2.755 / 1.633-1.800 / 1.137-1.269 ns | 2.527-2.737 / 1.631-1.811 / 1.141-1.297 ns |
 | Register clock pins on every edge, behind a gate | 3,220, 4,755 | 1,940, 6,035 |
-| Trunk nets, balancing delay cells | 1,912, 482 | 1,018, 310 |
-| Static IR drop, worst | 0.45% (5.41 mV) | 0.23% (2.78 mV) |
+| Trunk nets, balancing delay cells | 1,912, 482 | 977, 224 |
+| Static IR drop, worst | 0.45% (5.41 mV) | 0.23% (2.77 mV) |
 | Router markers, DRC, LVS | 0, 0, clean | 0, 0, clean |
-| Own checks | every one passes | floorplan, trunk width (0 of 1,018 nets), trunk spacing (0 places), scan shift, four-state and EM (worst ratio 0.400) pass; clock report fails at slow |
-| Hand-off views | built and read back | `make views`, `make views-check`, `make views-check-fault`, `make port-figures` and the trunk fault targets pass on the R44 database |
+| Coverage, mutants | 99.74% / 99.71%, 27 of 30 and 15 of 20 | the same |
+| Own checks | every one passes | every one passes |
 
 The table below gives release 2.1's figures against every target.
 
@@ -67,9 +69,8 @@ Every figure in the table comes from run R35's sign-off and own checks; the benc
 
 Release 2.1 has no open check. On main, these are open:
 
-- Power recovery, release 2.2. Sign-off power is under 100 mW since run R40, but no run of main has closed. The three misses of R40 and the flow changes that answer them are in runs/r40_gated_full_run.rst and runs/r41_lane_taps_trials.rst. R44 gives SIGNOFF PASS at 89.53 mW, and only its clock report fails.
-- The lane 0 Q add. With the lane taps its launch and capture share the lane's tap (0.308 ns of common path credit against 0.115 ns), and in run R44 one sizing pass of the route stage took it from -0.150 to +0.030 ns at slow. It stays the block's critical path, and its adder cells have no larger size. A pass that clocks the last setup endpoints later, within the latest register arrival, took it from -0.035 to +0.076 ns on R44's global route database; it is kept in the history (commit 2557771) and not in the flow, since no full run has used it.
-- The skew bar with the gated trees. A lag group's tree spans the group, and the tree builder hangs single registers on buffers that also drive tree buffers. The leaf pass of the global-route balance pads those, but a pad in front of the only register of such a buffer turns the buffer's net into a trunk net, which then takes Metal4 and Metal5 only: in run R44 one branch of lag group 1's tree detoured from 590 to 1,966 um of guides and ended 0.15 ns after every other tree, and the registers spread over 0.332 ns on the global route. Keeping one register on such a net unpadded left them at 0.367 ns on trial R42's database. The fix is not found yet.
+- Release 2.2. Run R48 closes at 89.35 mW, but the release run (`signoff run signoff/hoodoo_corr.toml --release` on R48's build folder) has not been run, and the integration notes, the hand-off views and the port figures have not been brought to R48.
+- The lane 0 window path. In R47 and R48 the worst path after the first route session runs from `u_lane0.window_busy`, on a region tap, to the `u_lane0.window_value` registers on lane 0's tap, at -0.390 ns; the route repair closed it to +0.030 ns at sign-off only through three sizing passes, and one of its buffers could not grow to sg13g2_buf_8 because it would move 11.3 um. Setup at slow in func stays thin.
 - The south half of the H-tree is still the regular grid (review CR-1), and a lane tree of lane 1 or 3 may go round its bank column (review LT-2). The moved lane cells are counted only before legalization (review LT-7).
 
 Known weaknesses:
@@ -113,16 +114,16 @@ It runs `make ci`: the grade script and its fault case (`make grade-fault`), `si
 
 | Command | Result | Last run |
 |---|---|---|
-| `make grade` | graded Liberty copies, the grade SDC block and the trunk rule in build/grade | R44 |
-| `make synth`, `make floorplan`, `make place` | the flow stages in build/flow; a stage runs again only when its inputs' content changes | R44 |
-| `make cts`, `make global_route` | clock tree with the lane taps, then global route with the balance, its leaf pass and the repair of `flow/grt_repair.tcl` | R44 (the leaf pass as of 7f4cac4: trial R46) |
-| `make route` | detailed route: the trunk routed first (`flow/trunk_route.tcl`), the block routed around it behind spacing obstructions, then antenna rounds, sizing and buffering passes and the removal of the obstructions, each in a session of its own (`flow/route_round.tcl`) | R44 |
-| `make gds` | fill, final reports and GDS | R44 |
-| `make signoff` | GDS, then `signoff run signoff/hoodoo_corr.toml` and every own check (`scripts/signoff.sh`) | R44 (not closed); R35 closed |
+| `make grade` | graded Liberty copies, the grade SDC block and the trunk rule in build/grade | R48 |
+| `make synth`, `make floorplan`, `make place` | the flow stages in build/flow; a stage runs again only when its inputs' content changes | R48 |
+| `make cts`, `make global_route` | clock tree with the lane taps and the register move of `flow/tree_registers.tcl`, then global route with the balance, its leaf pass and the repair of `flow/grt_repair.tcl` | R48 |
+| `make route` | detailed route: the trunk routed first (`flow/trunk_route.tcl`), the block routed around it behind spacing obstructions, then antenna rounds, sizing and buffering passes and the removal of the obstructions, each in a session of its own (`flow/route_round.tcl`) | R48 |
+| `make gds` | fill, final reports and GDS | R48 |
+| `make signoff` | GDS, then `signoff run signoff/hoodoo_corr.toml` and every own check (`scripts/signoff.sh`) | R48 (closed) |
 | `make views`, `make views-check` | the hand-off views and their read-back | R35 |
 | `make port-figures` | the port timing figures of the integration notes, one mode and corner a session, from the routed block and the views | R35 |
 | `make picture-routed` | the routed picture | R35 |
-| `make power-breakdown` | sign-off power by unit and by clock tree level (`scripts/power_breakdown.py`), in build/power | R40 |
+| `make power-breakdown` | sign-off power by unit and by clock tree level (`scripts/power_breakdown.py`), in build/power | R48 |
 | `make ci` | the CI sequence | CI on the release commit |
 
 The flow runs at eight threads (`NUM_CORES`); the thread count is part of each stage's inputs. `build/` may be a link to a cache folder. The flow has no other options: the separate ECO stage, release 1.1's route stage and the route stage without its sizing passes were removed, since no run of this flow used them (an earlier release is rebuilt from its own commit, as run R33 showed).
@@ -133,13 +134,13 @@ Each is seen to fail on a damaged input by its `-fault` target, and the grade sc
 
 | Target | What it checks | Last result |
 |---|---|---|
-| `check-floorplan` | outline, utilization, macros, keep-outs, pins, supply layer, routing layers, scan flops and chains, and the chain order at the clock change | PASS (R35) |
-| `check-scan` | a PRBS and an alternating pattern through every chain of the routed netlist in Icarus | PASS (R35) |
-| `check-xprop` | four-state RTL simulation through both resets and traffic | PASS (R35) |
-| `check-trunk` | every trunk net's wires on Metal4 and Metal5 at the rule width | PASS, 0 of 1,912 trunk nets (R35) |
-| `check-trunk-spacing` | no Metal4 or Metal5 shape of another net (wire, via landing, patch, pin, macro pin, obstruction, grid) within the rule's 0.42 um of a trunk wire, via landing or patch, the trunk's own pin access within 3 um of its cells left out | PASS, 0 places (R35; R32's database: 19) |
-| `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner | PASS, 0.230 / 0.167 / 0.131 ns (R35) |
-| `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.379 (R35) |
+| `check-floorplan` | outline, utilization, macros, keep-outs, pins, supply layer, routing layers, scan flops and chains, and the chain order at the clock change | PASS (R48) |
+| `check-scan` | a PRBS and an alternating pattern through every chain of the routed netlist in Icarus | PASS (R48) |
+| `check-xprop` | four-state RTL simulation through both resets and traffic | PASS (R48) |
+| `check-trunk` | every trunk net's wires on Metal4 and Metal5 at the rule width | PASS, 0 of 977 trunk nets (R48) |
+| `check-trunk-spacing` | no Metal4 or Metal5 shape of another net (wire, via landing, patch, pin, macro pin, obstruction, grid) within the rule's 0.42 um of a trunk wire, via landing or patch, the trunk's own pin access within 3 um of its cells left out | PASS, 0 places (R48; R32's database: 19) |
+| `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner | PASS, 0.209 / 0.180 / 0.156 ns (R48) |
+| `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.398 (R48) |
 | `views-check` | every hand-off view read back by the tool that consumes it | PASS (R35) |
 
 ## Verification
