@@ -18,7 +18,7 @@ The runs on the way: R40 (c48c0f9, the gating alone) failed slack, slew and the 
 
 CI (`bash .ci/run`) passes on commit 5d266e8 in a fresh clone with an empty HOME and an empty build folder, in 18 min 6 s beside a flow run at eight threads (the commits after it add a picture and change documents only): the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check and its fault case, and the early sign-off run on the placed database.
 
-Main's closed run against release 2.1, both from sign-off and the clock report (the routed block of R44, whose floorplan and tree R48 shares except for the register move, is `doc/images/routed_r44.png`):
+Main's closed run against release 2.1, both from sign-off and the clock report (the routed block of R48 is `doc/images/routed_r48.png`, made by `make picture-routed`):
 
 | Figure | R35 (release 2.1, 1f8fa1c) | R48 (main, 0722b84) |
 |---|---|---|
@@ -69,7 +69,7 @@ Every figure in the table comes from run R35's sign-off and own checks; the benc
 
 Release 2.1 has no open check. On main, these are open:
 
-- Release 2.2. Run R48 closes at 89.35 mW, but the release run (`signoff run signoff/hoodoo_corr.toml --release` on R48's build folder) has not been run, and the integration notes, the hand-off views and the port figures have not been brought to R48.
+- Release 2.2. Run R48 closes at 89.35 mW, but the release run (`signoff run signoff/hoodoo_corr.toml --release` on R48's build folder) has not been run, and the integration notes have not been brought to R48. On R48's database `make views`, `make views-check`, `make views-check-fault`, `make port-figures` and the trunk fault targets pass.
 - The lane 0 window path. In R47 and R48 the worst path after the first route session runs from `u_lane0.window_busy`, on a region tap, to the `u_lane0.window_value` registers on lane 0's tap, at -0.390 ns; the route repair closed it to +0.030 ns at sign-off only through three sizing passes, and one of its buffers could not grow to sg13g2_buf_8 because it would move 11.3 um. Setup at slow in func stays thin.
 - The south half of the H-tree is still the regular grid (review CR-1), and a lane tree of lane 1 or 3 may go round its bank column (review LT-2). The moved lane cells are counted only before legalization (review LT-7).
 
@@ -120,9 +120,9 @@ It runs `make ci`: the grade script and its fault case (`make grade-fault`), `si
 | `make route` | detailed route: the trunk routed first (`flow/trunk_route.tcl`), the block routed around it behind spacing obstructions, then antenna rounds, sizing and buffering passes and the removal of the obstructions, each in a session of its own (`flow/route_round.tcl`) | R48 |
 | `make gds` | fill, final reports and GDS | R48 |
 | `make signoff` | GDS, then `signoff run signoff/hoodoo_corr.toml` and every own check (`scripts/signoff.sh`) | R48 (closed) |
-| `make views`, `make views-check` | the hand-off views and their read-back | R35 |
-| `make port-figures` | the port timing figures of the integration notes, one mode and corner a session, from the routed block and the views | R35 |
-| `make picture-routed` | the routed picture | R35 |
+| `make views`, `make views-check` | the hand-off views and their read-back | R48 |
+| `make port-figures` | the port timing figures of the integration notes, one mode and corner a session, from the routed block and the views | R48 (the integration notes still give R35's) |
+| `make picture-routed` | the routed picture | R48 |
 | `make power-breakdown` | sign-off power by unit and by clock tree level (`scripts/power_breakdown.py`), in build/power | R48 |
 | `make ci` | the CI sequence | CI on the release commit |
 
@@ -141,7 +141,7 @@ Each is seen to fail on a damaged input by its `-fault` target, and the grade sc
 | `check-trunk-spacing` | no Metal4 or Metal5 shape of another net (wire, via landing, patch, pin, macro pin, obstruction, grid) within the rule's 0.42 um of a trunk wire, via landing or patch, the trunk's own pin access within 3 um of its cells left out | PASS, 0 places (R48; R32's database: 19) |
 | `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner | PASS, 0.209 / 0.180 / 0.156 ns (R48) |
 | `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.398 (R48) |
-| `views-check` | every hand-off view read back by the tool that consumes it | PASS (R35) |
+| `views-check` | every hand-off view read back by the tool that consumes it | PASS (R48) |
 
 ## Verification
 
