@@ -851,15 +851,15 @@ against R40).
 Grid sizing
 -----------
 
-======================================  ==============  ==============
-Item                                    Plan            Run R32
-======================================  ==============  ==============
-Power at typical                        about 100 mW    118.6 mW
-Supply current at 1.2 V                 83 mA           98.8 mA
-Static drop budget, 3% of 1.2 V         36 mV           36 mV
-Allowed grid resistance per rail        about 0.43 ohm  about 0.36 ohm
-Worst static drop                                       5.40 mV
-======================================  ==============  ==============
+======================================  ==============  ==============  ==============
+Item                                    Plan            Run R32         Run R48
+======================================  ==============  ==============  ==============
+Power at typical                        about 100 mW    118.6 mW        89.35 mW
+Supply current at 1.2 V                 83 mA           98.8 mA         74.5 mA
+Static drop budget, 3% of 1.2 V         36 mV           36 mV           36 mV
+Allowed grid resistance per rail        about 0.43 ohm  about 0.36 ohm  about 0.48 ohm
+Worst static drop                                       5.40 mV         2.77 mV
+======================================  ==============  ==============  ==============
 
 At 98.8 mA the 36 mV budget allows an effective resistance of about
 0.36 ohm per rail from the strap crossings to the cells. Each rail has 32
@@ -873,7 +873,10 @@ drop lies in the Metal1 rails and the via stacks down to them.
 The sign-off IR check of run R32 found a worst drop of 5.40 mV on ``VSS``
 (0.45%) and 3.12 mV on ``VDD`` (0.26%), both at clock tree cells in the center
 channel. That is an effective resistance of about 0.055 ohm, so the drop
-takes less than a sixth of the budget. The
+takes less than a sixth of the budget. Run R48, with the clock gating and
+74.5 mA, finds 2.77 mV on ``VSS`` (0.23%) and 2.35 mV on ``VDD`` (0.20%), both
+at one clock tree buffer near the block's center, about 0.037 ohm and less
+than a twelfth of the budget. The
 integration notes give the strap arrangement, the electromigration figures
 and what they leave to the chip.
 

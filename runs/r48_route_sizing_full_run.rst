@@ -1,6 +1,6 @@
-=====================================
+======================================
 R48 Route sizing between sizes in full
-=====================================
+======================================
 
 Commit 0722b84 from a clean clone and an empty build folder, ``make signoff
 SIGNOFF_ARGS=--record`` at eight threads. The flow is R47's with the two
@@ -100,5 +100,25 @@ tree is R47's, so the clock report repeats R47's figures.
      - 0.23% (2.78 mV)
      - 0.23% (2.77 mV)
 
-Not run in R48: the release run (``signoff run --release``), and the
-integration notes were not brought to R48's figures.
+Release run
+-----------
+
+R48's clone was brought to commit 096e265, which adds R48's figures to
+``runs/signoff.csv`` (written by the ``--record`` run) and changes documents
+and the routed picture only. With R48's build folder, ``make gds`` found every
+flow stage up to date. Then ``signoff run signoff/hoodoo_corr.toml --release
+-j 8 --out build/signoff_release``:
+
+::
+
+   PASS  drc          3 of 3 items passed, 879 s
+   PASS  lvs          11 of 11 items passed, 898 s
+   PASS  mutants      2 of 2 items passed, 937 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hoodoo_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check finds each of the 18 figures within 2% of
+``runs/signoff.csv``. This is release 2.2. The integration notes give R48's
+figures, from R48's build folder (sign-off report, clock report, port
+figures, views and the EM lines of the sign-off run's log).

@@ -565,7 +565,8 @@ stood before their first commit (c440b7a).
    * - R48
      - 0722b84 from an empty folder
      - 40
-     - GDS; SIGNOFF PASS (29); every own check passes; 89.35 mW
+     - GDS; SIGNOFF PASS (29); every own check passes; 89.35 mW; release run
+       SIGNOFF PASS (30), release 2.2
      - +0.030 (sign-off, slow, func)
      - 0
      - +0.068 (fast)

@@ -4,25 +4,25 @@
 
 <img src="doc/images/routed.png" alt="Routed block" width="480">
 
-The picture is the routed block of run R35 (`flow/image.tcl`): the correlator array in the north band, the bank block against the south edge with a lane in each channel, the 120 um channel between the bank columns, the readout fence (grey square) at its head, the code memory in the south-west corner and the data pins on the north edge.
+The picture is the routed block of run R48 (`make picture-routed`, `flow/image.tcl`): the correlator array in the north band, the bank block against the south edge with a lane in each channel, the 120 um channel between the bank columns, the readout fence (grey square) at its head, the code memory in the south-west corner and the data pins on the north edge.
 
 ## Status
 
-**Release 2.1 is signed off: commit 222fc5b with run R35, SIGNOFF PASS, and every own check passes, the trunk width and spacing checks included.** Run R35 built commit 1f8fa1c from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r35_trunk_spacing_closed.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: trunk width and layers (0 of 1,912 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report with its 0.30 ns skew bar, floorplan, scan shift, four-state and EM. `signoff/pending` is empty. Commit 222fc5b adds R35's figures to `runs/signoff.csv` and changes documents only; its flow files equal 1f8fa1c's. In a fresh clone of 222fc5b at R35's path, with R35's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18. Release 2.0 (commit 363b31d, run R32) is superseded, since the trunk spacing was not measured there and run R35's check finds 19 places under 0.42 um in its database. The table below gives release 2.1's figures.
+**Release 2.2 is signed off with run R48: SIGNOFF PASS, every own check passes, and sign-off power at typical on the sustained workload is 89.35 mW against the 100 mW target.** Run R48 built commit 0722b84 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r48_route_sizing_full_run.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: floorplan, trunk width and layers (0 of 977 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report (skew 0.209 / 0.180 / 0.156 ns at slow / typical / fast against the 0.30 ns bar), scan shift, four-state and EM (worst ratio 0.398). `signoff/pending` is empty. Commit 096e265 puts R48's figures in `runs/signoff.csv`; its flow files equal 0722b84's. In R48's clone, brought to 096e265, with R48's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release -j 8`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; not applicable: frozen, rebuilt, levels and faults (the configuration lists no frozen item, rebuilt view or fault; the block is one level). The release commit follows 096e265 and changes documents only: this README, the integration notes on R48's figures, the specification's grid sizing table, the run records and the routed picture. Release 2.1 (commit 222fc5b, run R35, 118.59 mW) is superseded.
+
+Release 2.2 carries the power recovery against release 2.1: clock gates for the registers that load on events (one gate per lag group, the group dump registers, the readout lines, the input FIFO, the sequencer's next code word and the bridge's read data), one clock tap per lane for its registers and banks, a move of lane cells back to their side of the core center after global placement, a leaf pass of the global-route clock balance, the move of registers that hang on nets of tree buffers to a leaf buffer below them at the tree stage, and a route repair that buffers a driver it cannot size further and tries the sizes between when a cell cannot grow in place. The function at the ports, the outline, the pin order, the modes, the 8 scan chains, the limits, the trunk rule and the skew bar are unchanged, and the testbench is the locked one of release 2.0. The power by unit and by clock tree level of R35 and R48 is in the specification (section Power).
 
 The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad session of its own (`flow/trunk_route.tcl`), and copied into the route stage as FIXED wires, each segment with a patch of its own shape so that the detailed router reads it at the rule's width. The router keeps other nets only at the LEF's spacing from a FIXED wire, so each trunk wire, patch and Via4 landing gets an obstruction 0.21 um wider on every side for the block's route, which the last round of the stage removes (runs R34 and R35). Every later antenna round and sizing pass runs in a session of its own on the saved database (`flow/route_round.tcl`). Runs R28 to R31 record the steps to the trunk route.
 
-**Main closes at run R48 (commit 0722b84): SIGNOFF PASS and every own check passes, at 89.35 mW.** Run R48 built commit 0722b84 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r48_route_sizing_full_run.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record. The own checks pass: floorplan, trunk width and layers, trunk spacing (0 places beside the 977 trunk nets), clock report (skew 0.209 / 0.180 / 0.156 ns at slow / typical / fast against the 0.30 ns bar), scan shift, four-state and EM (worst ratio 0.398). Sign-off power at typical on the sustained workload is **89.35 mW** against 118.59 mW in release 2.1 (R35), 32.58 mW of it in the clock network against 56.13 mW. Main carries the power recovery: clock gates for the registers that load on events (one gate per lag group, the group dump registers, the readout lines, the input FIFO, the sequencer's next code word and the bridge's read data), one clock tap per lane for its registers and banks, a move of lane cells back to their side of the core center after global placement, a leaf pass of the global-route clock balance, the move of registers that hang on nets of tree buffers to a leaf buffer below them at the tree stage, and a route repair that buffers a driver it cannot size further and tries the sizes between when a cell cannot grow in place. The function at the ports is unchanged and the testbench is the locked one of release 2.0. `runs/signoff.csv` holds R48's figures. Release 2.2 is not made yet: its `signoff run --release` on R48's build folder has not been run, and the integration notes still give R35's figures. Release 2.1 stays the released block until then.
-
 The runs on the way: R40 (c48c0f9, the gating alone) failed slack, slew and the skew bar (0.350 ns); R44 (5572122, lane taps, leaf pass, route buffering) gave SIGNOFF PASS at 89.53 mW but a skew of 0.332 ns, set by a net that a leaf pass pad turned into a trunk net, which then detoured (runs/r44_lane_taps_full_run.rst); R47 (e818467, registers moved off the tree nets) brought the routed skew to 0.209 ns but ended the route stage at -0.351 ns, since a cell that the sizing grew was put back, and its finish stage stopped on a cell put back without its orientation (runs/r47_tree_registers_full_run.rst). R48 fixes both in the route repair.
 
-CI (`bash .ci/run`) passes on commit 5d266e8 in a fresh clone with an empty HOME and an empty build folder, in 18 min 6 s beside a flow run at eight threads (the commits after it add a picture and change documents only): the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check and its fault case, and the early sign-off run on the placed database.
+CI (`bash .ci/run`) passes on commit 096e265 in a fresh clone with an empty HOME and an empty build folder, in 22 min 33 s beside the release run at eight threads, and CI's own run of 096e265 took 17 min 50 s; the release commit changes documents only against it. CI runs the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check and its fault case, and the early sign-off run on the placed database.
 
-Main's closed run against release 2.1, both from sign-off and the clock report (the routed block of R48 is `doc/images/routed_r48.png`, made by `make picture-routed`):
+Release 2.2 against release 2.1, both from sign-off and the clock report:
 
-| Figure | R35 (release 2.1, 1f8fa1c) | R48 (main, 0722b84) |
+| Figure | R35 (release 2.1, 1f8fa1c) | R48 (release 2.2, 0722b84) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 29 | SIGNOFF PASS, 29 |
+| Sign-off | SIGNOFF PASS, 29; release run PASS, 30 | SIGNOFF PASS, 29; release run PASS, 30 |
 | Power at typical, sustained workload | 118.59 mW (clock network 56.13 mW) | 89.35 mW (clock network 32.58 mW) |
 | Setup func, slow / typical / fast | +0.027 / +1.775 / +1.926 ns | +0.030 / +1.875 / +1.909 ns |
 | Setup shift | +1.333 / +3.663 / +4.973 ns | +0.867 / +3.387 / +4.797 ns |
@@ -36,42 +36,41 @@ Main's closed run against release 2.1, both from sign-off and the clock report (
 | Coverage, mutants | 99.74% / 99.71%, 27 of 30 and 15 of 20 | the same |
 | Own checks | every one passes | every one passes |
 
-The table below gives release 2.1's figures against every target.
+The table below gives release 2.2's figures against every target.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 68.75 Msps | 68.754 Msps (`FIGURE msps`, workload run) | R35, 1f8fa1c |
-| Setup, func | 7.2727 ns period, 0.22 ns uncertainty, 1.113 late cell derate | +0.027 / +1.775 / +1.926 ns at slow / typical / fast | R35, 1f8fa1c |
-| Setup, shift | as above | +1.333 / +3.663 / +4.973 ns | R35, 1f8fa1c |
-| Hold, func and shift | 0.05 ns uncertainty | +0.120 / +0.085 / +0.015 ns at slow / typical / fast in both modes | R35, 1f8fa1c |
-| Cells | about 30,000 planned | 45,532 logic cells by the sign-off count, 96,754 in the synthesized netlist with buffers and ties, 69,341 placed (planned size corrected, see R01) | R35, 1f8fa1c |
-| Outline | about 1.6:1, long edge north; die at most 3,743,700 um2 | 2439.36 x 1534.68 um (3,743,637 um2), fixed in the flow; sign-off goals PASS | R35, 1f8fa1c |
-| Pins | data north in the shared order, register port west | floorplan check PASS; pin table in the integration notes | R35, 1f8fa1c |
-| Scan | 8 chains, full scan, clock gates | 8 chains, clk_reg flops first behind one lockup latch; scan shift simulation PASS on the routed netlist | R35, 1f8fa1c |
-| Clock skew (`clock-report`) | 0.30 ns among the clk_core registers at every corner | PASS: 0.230 / 0.167 / 0.131 ns at slow / typical / fast | R35, 1f8fa1c |
-| Clock insertion | recorded | clk_core registers 2.524 to 2.755 ns (mean 2.621) at slow, 1.633 to 1.800 ns at typical, 1.137 to 1.269 ns at fast; clk_reg 0.712 to 0.742 ns at slow | R35, 1f8fa1c |
-| Clock transition | 0.4 ns at every corner; 150 ps at the clock pins at typical | 0.349 / 0.231 / 0.153 ns worst at slow / typical / fast; clock pins 122 ps worst at typical; sign-off clocks PASS | R35, 1f8fa1c |
-| Trunk rule on Metal4/Metal5 | 0.40 um width, 0.42 um spacing, no exception | `check-trunk` PASS: 0 of 1,912 trunk nets with wires off Metal4 and Metal5 beyond the 3 um pin access, all at 0.40 um or wider; `check-trunk-spacing` PASS: 0 shapes of other nets within 0.42 um of a trunk wire, via landing or patch (19 in R32) | R35, 1f8fa1c |
-| Global routing | no overflow | 0 overflows, without `-allow_congestion` | R35, 1f8fa1c |
-| Routing, DRC, LVS | clean | 0 router markers, sign-off routing PASS, DRC 0 (density not checked by the deck), LVS clean | R35, 1f8fa1c |
-| Antennas | none over the ratio | none (sign-off antenna PASS) | R35, 1f8fa1c |
-| Slew, capacitance, fanout | 1 ns, Liberty capacitance, fanout 8 | met (sign-off electrical PASS) | R35, 1f8fa1c |
-| Power | about 100 mW at typical | 118.6 mW (sign-off power, typical, sustained workload; 56.1 mW of it in the clock) | R35, 1f8fa1c |
-| Static IR drop | 3% per rail, fed at the chip strap crossings | 0.45% worst (5.41 mV) | R35, 1f8fa1c |
-| Electromigration | DC limits of the technology LEF | `check-em` PASS, worst ratio 0.379 | R35, 1f8fa1c |
-| Coverage | 90% of lines and branches | 99.74% of lines, 99.71% of branches | R35, 1f8fa1c |
-| Mutants | sign-off bars (26 of 30, 14 of 20) | 27 of 30 and 15 of 20 in control logic caught | R35, 1f8fa1c |
-| Hand-off views | built and read back | `make views` and `make views-check` PASS on the R35 database (69,350 instances, 223 ports, die-sized GDS and LEF); `make views-check-fault` fails as it must on a cut Liberty and a missing pin; port timing of run R35 within every budget (`make port-figures`, integration notes) | R35, 1f8fa1c |
+| Throughput | 68.75 Msps | 68.754 Msps (`FIGURE msps`, workload run) | R48, 0722b84 |
+| Setup, func | 7.2727 ns period, 0.22 ns uncertainty, 1.113 late cell derate | +0.030 / +1.875 / +1.909 ns at slow / typical / fast | R48, 0722b84 |
+| Setup, shift | as above | +0.867 / +3.387 / +4.797 ns | R48, 0722b84 |
+| Hold, func and shift | 0.05 ns uncertainty | +0.235 / +0.152 / +0.068 ns at slow / typical / fast in both modes | R48, 0722b84 |
+| Cells | about 30,000 planned | 45,282 logic cells by the sign-off count, 96,295 in the synthesized netlist with buffers and ties, 67,442 placed (planned size corrected, see R01) | R48, 0722b84 |
+| Outline | about 1.6:1, long edge north; die at most 3,743,700 um2 | 2439.36 x 1534.68 um (3,743,637 um2), fixed in the flow; sign-off goals PASS | R48, 0722b84 |
+| Pins | data north in the shared order, register port west | floorplan check PASS; pin table in the integration notes | R48, 0722b84 |
+| Scan | 8 chains, full scan, clock gates | 8 chains, clk_reg flops first behind one lockup latch; scan shift simulation PASS on the routed netlist | R48, 0722b84 |
+| Clock skew (`clock-report`) | 0.30 ns among the clk_core registers at every corner | PASS: 0.209 / 0.180 / 0.156 ns at slow / typical / fast | R48, 0722b84 |
+| Clock insertion | recorded | clk_core registers 2.527 to 2.737 ns (mean 2.624) at slow, 1.631 to 1.811 ns at typical, 1.141 to 1.297 ns at fast; clk_reg 0.718 to 0.749 ns at slow | R48, 0722b84 |
+| Clock transition | 0.4 ns at every corner; 150 ps at the clock pins at typical | 0.207 / 0.139 / 0.114 ns worst at slow / typical / fast (clock report); clock pins 63 ps worst at typical; sign-off clocks PASS | R48, 0722b84 |
+| Trunk rule on Metal4/Metal5 | 0.40 um width, 0.42 um spacing, no exception | `check-trunk` PASS: 0 of 977 trunk nets with wires off Metal4 and Metal5 beyond the 3 um pin access, all at 0.40 um or wider; `check-trunk-spacing` PASS: 0 shapes of other nets within 0.42 um of a trunk wire, via landing or patch | R48, 0722b84 |
+| Global routing | no overflow | 0 overflows, without `-allow_congestion` | R48, 0722b84 |
+| Routing, DRC, LVS | clean | 0 router markers, sign-off routing PASS, DRC 0 (density not checked by the deck), LVS clean | R48, 0722b84 |
+| Antennas | none over the ratio | none (sign-off antenna PASS) | R48, 0722b84 |
+| Slew, capacitance, fanout | 1 ns, Liberty capacitance, fanout 8 | met (sign-off electrical PASS) | R48, 0722b84 |
+| Power | at most 100 mW at typical on the sustained workload | 89.35 mW (sign-off power, typical, sustained workload): clock network 32.58, sequential 33.95, combinational 17.81, SRAMs 5.01 mW | R48, 0722b84 |
+| Static IR drop | 3% per rail, fed at the chip strap crossings | 0.23% worst (2.77 mV, VSS); VDD 0.20% (2.35 mV) | R48, 0722b84 |
+| Electromigration | DC limits of the technology LEF | `check-em` PASS, worst ratio 0.398 | R48, 0722b84 |
+| Coverage | 90% of lines and branches | 99.74% of lines, 99.71% of branches | R48, 0722b84 |
+| Mutants | sign-off bars (26 of 30, 14 of 20) | 27 of 30 and 15 of 20 in control logic caught | R48, 0722b84 |
+| Hand-off views | built and read back | `make views` and `make views-check` PASS on the R48 database (67,451 instances, 223 ports, die-sized GDS and LEF); `make views-check-fault` fails as it must on a cut Liberty and a missing pin; port timing of run R48 within every budget (`make port-figures`, integration notes) | R48, 0722b84 |
 
-Every figure in the table comes from run R35's sign-off and own checks; the bench, coverage, mutant and gate simulation rows rest on the testbench of f99b240, unchanged since release 2.0. Setup at slow in func and hold at fast are thin (+27 ps and +15 ps). The block is one level, so flat timing across a hierarchy does not apply.
+Every figure in the table comes from run R48's sign-off and own checks; the bench, coverage, mutant and gate simulation rows rest on the locked testbench of release 2.0. Setup at slow in func is thin (+30 ps, the lane 0 window path below). The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Open items
 
-Release 2.1 has no open check. On main, these are open:
+Release 2.2 has no open check. These are open:
 
-- Release 2.2. Run R48 closes at 89.35 mW, but the release run (`signoff run signoff/hoodoo_corr.toml --release` on R48's build folder) has not been run, and the integration notes have not been brought to R48. On R48's database `make views`, `make views-check`, `make views-check-fault`, `make port-figures` and the trunk fault targets pass.
 - The lane 0 window path. In R47 and R48 the worst path after the first route session runs from `u_lane0.window_busy`, on a region tap, to the `u_lane0.window_value` registers on lane 0's tap, at -0.390 ns; the route repair closed it to +0.030 ns at sign-off only through three sizing passes, and one of its buffers could not grow to sg13g2_buf_8 because it would move 11.3 um. Setup at slow in func stays thin.
-- The south half of the H-tree is still the regular grid (review CR-1), and a lane tree of lane 1 or 3 may go round its bank column (review LT-2). The moved lane cells are counted only before legalization (review LT-7).
+- The south half of the H-tree is still the regular grid (review CR-1), and a lane tree of lane 1 or 3 may go round its bank column (review LT-2). The moved lane cells are counted only before legalization (review LT-7). The leaf pass pads with a nominal buffer delay that reads longer at slow (review LB-3), and the SRAM clock pins arrive earlier after the tree stage for a cause not checked (review TR-8).
 
 Known weaknesses:
 
@@ -121,7 +120,7 @@ It runs `make ci`: the grade script and its fault case (`make grade-fault`), `si
 | `make gds` | fill, final reports and GDS | R48 |
 | `make signoff` | GDS, then `signoff run signoff/hoodoo_corr.toml` and every own check (`scripts/signoff.sh`) | R48 (closed) |
 | `make views`, `make views-check` | the hand-off views and their read-back | R48 |
-| `make port-figures` | the port timing figures of the integration notes, one mode and corner a session, from the routed block and the views | R48 (the integration notes still give R35's) |
+| `make port-figures` | the port timing figures of the integration notes, one mode and corner a session, from the routed block and the views | R48 |
 | `make picture-routed` | the routed picture | R48 |
 | `make power-breakdown` | sign-off power by unit and by clock tree level (`scripts/power_breakdown.py`), in build/power | R48 |
 | `make ci` | the CI sequence | CI on the release commit |
@@ -145,7 +144,7 @@ Each is seen to fail on a damaged input by its `-fault` target, and the grade sc
 
 ## Verification
 
-The testbench (`tb/`) is written from the interface specification against an untimed reference model. Its eleven runs cover the sustained workload, each reset alone and together at the minimum length, register resets at every edge of a bank or code write, resets in test mode, alignment with bursts, the stop, realignment and overflow sweep over a block's closing samples, the bank window, the FIFO contract, result-port stalls, code and repetition limits, the registers and two random runs. The bench also times the first acknowledge after every core reset against the interface specification's earliest edge; on a copy of the RTL whose bridge reset copy is one flop deep (`tests/cases/ack_delay_fault.patch`) it fails, as it must. All runs pass in RTL simulation and in gate simulation of the synthesized and final netlists (R35).
+The testbench (`tb/`) is written from the interface specification against an untimed reference model. Its eleven runs cover the sustained workload, each reset alone and together at the minimum length, register resets at every edge of a bank or code write, resets in test mode, alignment with bursts, the stop, realignment and overflow sweep over a block's closing samples, the bank window, the FIFO contract, result-port stalls, code and repetition limits, the registers and two random runs. The bench also times the first acknowledge after every core reset against the interface specification's earliest edge; on a copy of the RTL whose bridge reset copy is one flop deep (`tests/cases/ack_delay_fault.patch`) it fails, as it must. All runs pass in RTL simulation and in gate simulation of the synthesized and final netlists (R48).
 
 Coverage: 99.74% of lines and 99.71% of branches. The default of two state machines whose codes are all named is excluded with its reason.
 
@@ -160,4 +159,4 @@ RTL freeze: the RTL was frozen at commit 6eb147d. Commit fa4abd7 moves the lane'
 - `doc/integration.rst`: pin order, supplies and the IR figures, clocks and port timing, resets and test, electromigration, and the grade script
 - `doc/design_review.rst`: review cases and the tests or runs that cover them
 - `runs/runs.rst`: the run table and a record of each run
-- `runs/signoff.csv`: the sign-off figures of run R35, written by `signoff run --record`
+- `runs/signoff.csv`: the sign-off figures of run R48, written by `signoff run --record`
