@@ -119,6 +119,9 @@ flow stage up to date. Then ``signoff run signoff/hoodoo_corr.toml --release
    SIGNOFF PASS hoodoo_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The record check finds each of the 18 figures within 2% of
-``runs/signoff.csv``. This is release 2.2. The integration notes give R48's
+``runs/signoff.csv``. The same run on the release commit e4f45e8 (documents
+only against 096e265), in the same clone and build folder with every stage
+up to date, gives the same verdict: SIGNOFF PASS, 30 passed, record 18 of 18.
+Release 2.2 is commit e4f45e8. The integration notes give R48's
 figures, from R48's build folder (sign-off report, clock report, port
 figures, views and the EM lines of the sign-off run's log).

@@ -8,7 +8,7 @@ The picture is the routed block of run R48 (`make picture-routed`, `flow/image.t
 
 ## Status
 
-**Release 2.2 is signed off with run R48: SIGNOFF PASS, every own check passes, and sign-off power at typical on the sustained workload is 89.35 mW against the 100 mW target.** Run R48 built commit 0722b84 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r48_route_sizing_full_run.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: floorplan, trunk width and layers (0 of 977 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report (skew 0.209 / 0.180 / 0.156 ns at slow / typical / fast against the 0.30 ns bar), scan shift, four-state and EM (worst ratio 0.398). `signoff/pending` is empty. Commit 096e265 puts R48's figures in `runs/signoff.csv`; its flow files equal 0722b84's. In R48's clone, brought to 096e265, with R48's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release -j 8`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; not applicable: frozen, rebuilt, levels and faults (the configuration lists no frozen item, rebuilt view or fault; the block is one level). The release commit follows 096e265 and changes documents only: this README, the integration notes on R48's figures, the specification's grid sizing table, the run records and the routed picture. Release 2.1 (commit 222fc5b, run R35, 118.59 mW) is superseded.
+**Release 2.2 is signed off: commit e4f45e8 with run R48, SIGNOFF PASS, every own check passes, and sign-off power at typical on the sustained workload is 89.35 mW against the 100 mW target.** Run R48 built commit 0722b84 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r48_route_sizing_full_run.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: floorplan, trunk width and layers (0 of 977 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report (skew 0.209 / 0.180 / 0.156 ns at slow / typical / fast against the 0.30 ns bar), scan shift, four-state and EM (worst ratio 0.398). `signoff/pending` is empty. Commit 096e265 puts R48's figures in `runs/signoff.csv`; its flow files equal 0722b84's. In R48's clone, brought to 096e265, with R48's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release -j 8`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; not applicable: frozen, rebuilt, levels and faults (the configuration lists no frozen item, rebuilt view or fault; the block is one level). The release commit e4f45e8 follows 096e265 and changes documents only: this README, the integration notes on R48's figures, the specification's grid sizing table, the run records and the routed picture. In R48's clone brought to e4f45e8, with R48's build folder, every flow stage was again up to date, and the release run gives the same verdict: SIGNOFF PASS, 30 passed, the record check 18 of 18. The commit after e4f45e8 changes this README and the R48 run record only, to name the release commit. Release 2.1 (commit 222fc5b, run R35, 118.59 mW) is superseded.
 
 Release 2.2 carries the power recovery against release 2.1: clock gates for the registers that load on events (one gate per lag group, the group dump registers, the readout lines, the input FIFO, the sequencer's next code word and the bridge's read data), one clock tap per lane for its registers and banks, a move of lane cells back to their side of the core center after global placement, a leaf pass of the global-route clock balance, the move of registers that hang on nets of tree buffers to a leaf buffer below them at the tree stage, and a route repair that buffers a driver it cannot size further and tries the sizes between when a cell cannot grow in place. The function at the ports, the outline, the pin order, the modes, the 8 scan chains, the limits, the trunk rule and the skew bar are unchanged, and the testbench is the locked one of release 2.0. The power by unit and by clock tree level of R35 and R48 is in the specification (section Power).
 
