@@ -96,6 +96,16 @@ check-floorplan-fault: place
 	else \
 	  echo "check-floorplan-fault: the check failed on the damaged floorplan, as it must"; \
 	fi
+	FAULT_ODB=build/checks/spare_fault.odb openroad -exit -no_init -threads 8 tests/cases/spare_fault.tcl
+	CHECK_ODB=build/checks/spare_fault.odb openroad -exit -no_init -threads 8 scripts/check_floorplan.tcl \
+	  >build/checks/spare_fault.log 2>&1; echo $$? >build/checks/spare_fault.status
+	@cat build/checks/spare_fault.log
+	@if [ "$$(cat build/checks/spare_fault.status)" = 0 ] || \
+	  ! grep -q "^floorplan: FAIL spare_cells .*no cluster for u_lane2" build/checks/spare_fault.log; then \
+	  echo "check-floorplan-fault: the check passed a block without lane 2's spare cluster"; exit 1; \
+	else \
+	  echo "check-floorplan-fault: the check failed without lane 2's spare cluster, as it must"; \
+	fi
 
 # Continuous integration
 SIGNOFF = signoff run signoff/hoodoo_corr.toml

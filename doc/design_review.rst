@@ -59,6 +59,13 @@ final DEF, and the tree stage and global route log of trial T47. The flow
 was not run for the review. Its rows are TR-1 to TR-8. Rows TR-1, TR-2,
 TR-4 and TR-6 were answered in the change before R47 started.
 
+The spare cell plan and the readout fence rule of release 2.3 were reviewed
+before their trial and full run, from the requirements, the specification
+and the change. The review read the scripts of the placement, scan, tree and
+route stages and R48's records. It did not run the flow or a simulation. Its
+rows are SP-1 to SP-13 and RF-1 to RF-3, and each fix went into the change
+before trial T49 started, except where the row says that it stays open.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 30 25
@@ -612,3 +619,122 @@ TR-4 and TR-6 were answered in the change before R47 started.
      - Minor
      - The SRAM read setup and the bank input hold at sign-off.
      - Run R47
+   * - SP-1
+     - Lane taps take only sinks named after a lane, so every spare flop would
+       hang on a region tap. Spare flops in regions over the bank block that
+       had no sinks would add H-tree branches and taps there, the trunk
+       detours of run R44 (0.332 ns of skew), and a lane's spares would sit on
+       another tap than the lane's registers.
+     - Major
+     - At the tree stage a spare flop in a lane's channel joins the lane tap,
+       and a spare flop in a region without other sinks joins the nearest
+       region that has some (``flow/clock_tree.tcl``), so the spares add no
+       tap.
+     - Trial T49 and run R49 tree stage logs
+   * - SP-2
+     - The spare flops' scan enable was wired to the port net ahead of the
+       port buffer, which repair would buffer again, and the check compared
+       the net's name.
+     - Major
+     - Each spare flop takes the scan enable net of the flop it follows, and
+       the check traces the pin back to the ``scan_en`` port.
+     - Floorplan check
+   * - SP-3
+     - Clusters are spread by area and chains by flop count, so the southern
+       chains take more spares, and the spread of chain lengths can pass the
+       check's bar of 10 flops.
+     - Moderate
+     - The chains stay even in their working flops, which the check holds
+       to 10 flops, and the spares join the chain nearest to them (3 to 35
+       flops a chain in trial T49, 4% on the longest chain).
+     - Floorplan check, scan shift check
+   * - SP-4
+     - A spare flop spliced behind the shortest chain within 300 um could add
+       up to 300 um of wire to a working register's output.
+     - Moderate
+     - The first flop of a cluster goes behind the nearest flop that can take
+       it and the second behind the first.
+     - ``flow/spare_cells.tcl``
+   * - SP-5
+     - No sign-off logic check had been run with the spares, and the
+       four-state check simulates the RTL only.
+     - Moderate
+     - A sign-off run of structure, equiv, rtl, crossings and gatesim on
+       R48's final database with the clusters of an earlier form of the
+       script added (not legalized, not routed) passed before the trial.
+       The specification says that the four-state check covers the RTL only.
+     - Probe before T49, run R49 sign-off
+   * - SP-6
+     - The spare flops are not ``dont_touch``, so a repair may size them.
+     - Minor
+     - The specification says so, and the check takes any size of the scan
+       flop.
+     - Specification, Spare cells
+   * - SP-7
+     - The route-stage sizing did not skip ``dont_touch`` cells, and the
+       specification did not say that a change must clear ``dont_touch``.
+     - Minor
+     - The sizing leaves ``dont_touch`` cells out, and the specification
+       says that a change clears it on what it takes.
+     - ``flow/eco_sizing.tcl``, specification
+   * - SP-8
+     - The specification's rules and figures did not match the script.
+     - Minor
+     - The specification gives the grid, the margins, the splice rule and
+       the counts measured on R48's netlist.
+     - Specification, Spare cells
+   * - SP-9
+     - The check passed a spare on a gated clock, did not check tie fanout,
+       and gave no count per unit.
+     - Minor
+     - The check now fails a spare behind a clock gate or a tie with more
+       than eight loads, and prints the cells of each unit's cluster. Open:
+       its fault case removes a unit cluster only.
+     - Floorplan check and its fault case
+   * - SP-10
+     - The coverage loop had no bound.
+     - Minor
+     - It stops with an error after 100 added clusters.
+     - ``flow/spare_cells.tcl``
+   * - SP-11
+     - The power of the spares was not estimated.
+     - Minor
+     - About 1.2 mW for 98 flops on every edge, and the measured figure in
+       the run record.
+     - Run R49
+   * - SP-12
+     - The route-stage sizing margin rose from 0.02 to 0.12 ns without a
+       reason.
+     - Minor
+     - The configuration derives it from the 0.10 ns target and the 0.047 ns
+       that sign-off read better than the route stage in run R48.
+     - ``flow/config.mk``
+   * - SP-13
+     - The script opened with a summary and some step comments did not name
+       an action, and the integration notes' chain lengths will change.
+     - Minor
+     - The script and the specification were reworded. The integration notes
+       take the chain lengths of the release run.
+     - Integration notes
+   * - RF-1
+     - Leaving out a shared gate repeats up the cone, and the readout's own
+       unnamed gates could leave the fence.
+     - Moderate
+     - The regions log names every gate left out and the net that takes it
+       out. On R48's netlist 14 gates leave, the three gates of lane 0's window
+       enable on the worst R48 path among them, and the fence keeps 2,576
+       cells.
+     - Trial T49 placement log
+   * - RF-2
+     - A lane's read grant gate stays in the fence, since all its loads are
+       there, so three or four of its input nets per lane cross the bank rows
+       where one net would do.
+     - Moderate
+     - Open. None of those paths is among the 20 worst endpoints of R48.
+     - Runs R48 and R49 worst endpoints
+   * - RF-3
+     - The specification did not say that the rule repeats or what it
+       removes.
+     - Minor
+     - The specification now says both.
+     - Specification, Floorplan

@@ -669,8 +669,15 @@ Readout
    along the lane channels and up the center channel, with no bank row
    between. The fence stands 30 um above the bank block (the 10 um macro
    halo and a 20 um corridor that takes no cells), so that the wires which
-   turn east or west at the channel head pass below it. Left free, the placer spread it over the lane channels, and the
-   global route overflowed over the bank rows (runs R05 and R06).
+   turn east or west at the channel head pass below it. Left free, the
+   placer spread it over the lane channels, and the global route overflowed
+   over the bank rows (runs R05 and R06). A gate in front of the readout
+   flops joins the fence only when all of its loads are
+   in the fence, and the rule is applied again until no gate leaves. A lane's
+   window enable also drives its read grant, which the readout takes, and
+   when those gates were fenced they stood 540 um north of their lane, with
+   nets across three bank rows (run R48). On R48's netlist the rule leaves 14
+   such gates out of the fence, which keeps 2,576 cells.
 
 SRAM capture flops
    The flop that each SRAM data output drives is placed just outside the
@@ -704,6 +711,77 @@ Signals are routed on Metal1 to Metal5. Only Metal5 crosses the macros, so no
 signal is planned over the bank block other than east-west on Metal5.
 TopMetal2 belongs to the chip.
 
+Spare cells
+-----------
+
+The block carries spare cells for a metal-only change after tape-out. They
+stand in clusters of one fixed mix, so that a change can find every common
+function within one cluster.
+
+=========================  ====================  =====
+Cell                       Kit cell              Count
+=========================  ====================  =====
+Scan flop with reset       sg13g2_sdfrbpq_1      2
+NAND2                      sg13g2_nand2_1        1
+NOR2                       sg13g2_nor2_1         1
+Inverter                   sg13g2_inv_1          2
+AND-OR-invert              sg13g2_a21oi_1        1
+OR-AND-invert              sg13g2_o21ai_1        1
+2-input multiplexer        sg13g2_mux2_1         1
+XOR2                       sg13g2_xor2_1         1
+Buffer, drive 4            sg13g2_buf_4          1
+Total                                            11
+=========================  ====================  =====
+
+A later change most likely touches the control of a lane, the registers, the
+bridge, the sequencer, the readout or the input FIFO. Each of these nine units
+gets one cluster among its own cells. The others stand on a grid over the
+core, so that every point of the standard-cell rows lies within 250 um of a
+cluster's center. The grid has 8 columns and 5 lines (``SPARE_PITCH_UM`` of
+310 um, rounded to whole steps of 302.4 um over the 2419.2 um by 1512 um
+core), whose worst point lies 214 um from a grid point, against 225 um, which
+leaves 10% of the reach to legalization. A grid point over a macro moves to
+the nearest row with 40 um of room on each side, clear of placement
+blockages and of the readout fence and 20 um around it. A grid point that
+lands within 100 um of another cluster is dropped, and any sampled point of
+the rows that stays beyond 225 um gets a cluster of its own. The block needs
+at least 1% of its logic cells and at least 450 spare cells, which is 453
+cells at the 45,265 logic cells of the placed block. On the placement of
+trial T49 the script builds 47 clusters, 517 spare cells with 94 flops, and
+188 tie cells, and every point of the rows lies within 224 um of a cluster.
+
+The clusters are created after global placement (``flow/spare_cells.tcl``).
+The script finds each unit's cells by name, takes the cell nearest to their
+median point as the cluster's place, and places the cells there in one row.
+Detailed placement then legalizes them with the rest. Every input is tied low
+through a tie cell with at most eight loads, each flop's reset is tied high,
+and every output is left open. The gates and their tie cells and nets are
+``dont_touch``, so no repair or sizing pass sizes or removes them, and a
+metal-only change first clears ``dont_touch`` on what it takes. The flops
+stay free, since the tree builder stops on a ``dont_touch`` sink, so a repair
+may size them.
+
+Each spare flop takes the clock of the flop nearest to it, unbuffered and
+ungated. At the tree stage a spare flop in a lane's channel joins that lane's
+tap, and any other joins the tap of its H-tree region. A spare flop in a
+region without other sinks joins the nearest region that has some, so that
+the spares add no tap or branch to the H-tree. The first flop of a cluster is
+spliced into its scan chain behind the nearest flop of the same clock that
+can take it, never behind a synchronizer's first stage, and the second flop
+behind the first, so the added scan wire on a working flop's output stays
+short. A change that takes a spare flop therefore touches neither the tree
+nor a chain, and its functional input replaces the tie. The chains stay even
+in their working flops (1005 and 1006 flops), and in trial T49 the spares
+add 3 to 35 flops to a chain, which lengthens the longest chain by 4%. At about 12 uW per
+register clocked in every cycle, the spare flops add about 1.2 mW.
+
+The README and the run records give the logic cells without spares, the
+spare cells and the placed cells apart. The floorplan check counts the
+spares of every cluster and of each unit, checks their ties and clocks, and
+measures their spread on the placed block. The equivalence, structure,
+crossing and gate simulation checks of sign-off and the scan shift
+simulation see the spares in the final netlist. The four-state check
+simulates the RTL, which has no spares.
 
 Power
 =====

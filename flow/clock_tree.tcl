@@ -108,6 +108,7 @@ foreach gate $gates {
 # the late derate (run R40). The lane's registers north of the band stay on
 # their region taps, since a tree to them would go round the bank column.
 array unset lane_band
+array unset lane_column
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {^u_lane([0-3])[./]u_bank_[iq][./]macro$} [$inst getName] -> lane]} {
     set box [$inst getBBox]
@@ -117,6 +118,7 @@ foreach inst [$block getInsts] {
     } else {
       set lane_band($lane) [list [$box yMin] [$box yMax]]
     }
+    set lane_column($lane) [list [$box xMin] [$box xMax]]
   }
 }
 if {[array size lane_band] != 4} {
@@ -124,8 +126,26 @@ if {[array size lane_band] != 4} {
 }
 array unset lane_sinks
 set kept_sinks {}
+# Spare flops in a lane's channel join that lane's tap
 foreach iterm $sinks {
   set inst [$iterm getInst]
+  if {[string match spare_* [$inst getName]]} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set joined 0
+    foreach lane [array names lane_band] {
+      lassign $lane_band($lane) y0 y1
+      lassign $lane_column($lane) x0 x1
+      if {$y >= $y0 && $y <= $y1 && $x >= $x0 && $x <= $x1} {
+        lappend lane_sinks($lane) [list $iterm $x $y]
+        set joined 1
+      }
+    }
+    if {$joined} {
+      continue
+    }
+  }
   if {[regexp {^u_lane([0-3])[./]} [$inst getName] -> lane]} {
     if {[[$inst getMaster] isBlock]} {
       set box [$iterm getBBox]
@@ -192,6 +212,7 @@ set ::columns $columns
 set ::rows $rows
 array unset ::region_sinks
 array unset ::region_gates
+set spare_sinks {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set box [$inst getBBox]
@@ -203,8 +224,37 @@ foreach iterm $sinks {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  lappend ::region_sinks([join [region_of $x $y] ,]) [list $iterm $x $y]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_sinks [list $iterm $x $y]
+  } else {
+    lappend ::region_sinks([join [region_of $x $y] ,]) [list $iterm $x $y]
+  }
 }
+
+# Hang each other spare flop on the nearest region that has sinks
+# A spare alone in a region would add a tap and a branch of the H-tree there.
+set moved_spares 0
+foreach entry $spare_sinks {
+  lassign $entry iterm x y
+  set region [join [region_of $x $y] ,]
+  if {![info exists ::region_sinks($region)]} {
+    set best ""
+    foreach other [array names ::region_sinks] {
+      lassign [split $other ,] column row
+      set cx [expr {[$core xMin] + ($column + 0.5) * $region_width}]
+      set cy [expr {[$core yMin] + ($row + 0.5) * $region_height}]
+      set distance [expr {hypot($cx - $x, $cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    set region $best
+    incr moved_spares
+  }
+  lappend ::region_sinks($region) $entry
+}
+puts "cts: [llength $spare_sinks] spare flops on region taps, $moved_spares of them from regions without other sinks"
 array unset ::region_unit_gates
 foreach gate $gates {
   lassign [$gate getLocation] x y

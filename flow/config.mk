@@ -72,6 +72,12 @@ export READOUT_CORRIDOR_UM = 20
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
+# Spare cells: a cluster among the cells of each unit named here, the rest on
+# a grid, so that every point of the rows lies within the reach of a cluster
+export SPARE_UNITS = lane0 u_lane0 lane1 u_lane1 lane2 u_lane2 lane3 u_lane3 regs u_regs bridge u_bridge sequencer u_sequencer readout u_readout input u_input
+export SPARE_PITCH_UM = 310
+export SPARE_REACH_UM = 250
+export SPARE_MIN_CELLS = 450
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
@@ -169,16 +175,21 @@ export OR_SEED = 7
 # the router keeps its wiring and routes only the changed nets. The repair
 # sizes cells on the extracted wires, adds buffers for hold and buffers the
 # output of a driver over its slew or capacitance limit that has no larger
-# size, and a block with no violation is left as it is. Its earlier form,
-# with the resizer's buffering, made setup worse in runs R15 and R25.
-# Sizing on the extracted wires: slew to 10% under its limit, setup to 0.02 ns
-# at every corner in up to three rounds of the failing paths, each change
+# size, and a block that holds the setup margin with no other violation is
+# left as it is. Its earlier form, with the resizer's buffering, made setup
+# worse in runs R15 and R25.
+# Sizing on the extracted wires: slew to 10% under its limit, setup to 0.12 ns
+# at every corner in up to three rounds of the paths under it, each change
 # worth at least 2 ps, hold kept at or above 0.02 ns (or where it stood), and
 # no resized cell moved more than 5 um (a cell that would move further tries
 # the sizes between); up to three passes of sizing, route and extraction,
 # since run R47 still gained in its second and last pass.
 export ECO_SLEW_MARGIN = 10
-export ECO_SETUP_MARGIN = 0.02
+# A pass runs while setup stands under its margin. The margin is the 0.10 ns
+# that release 2.3 holds at sign-off and 0.02 ns for the difference between
+# this extraction and sign-off's, which read 0.047 ns better in run R48 and
+# the same in run R44.
+export ECO_SETUP_MARGIN = 0.12
 export ECO_HOLD_MARGIN = 0.02
 export ECO_SETUP_ROUNDS = 3
 export ECO_MIN_GAIN = 0.002

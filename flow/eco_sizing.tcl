@@ -187,8 +187,8 @@ proc eco_better {before after hold_floor} {
 }
 
 # Instances on the worst setup path to an endpoint
-# Cells on a clock net (the tree, registers and clock gates) and macros are
-# left out: a resized register moves its clock pin, and the route of its leaf
+# Cells on a clock net (the tree, registers and clock gates), macros and
+# dont_touch cells (the spare gates and their ties) are left out: a resized register moves its clock pin, and the route of its leaf
 # clock net with it. In run R26, ten of the sixteen cells sized were
 # registers, each for less than 1 ps.
 proc eco_path_cells {path_end} {
@@ -199,7 +199,7 @@ proc eco_path_cells {path_end} {
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
     set name [$inst getName]
-    if {$name in $cells || [[$inst getMaster] isBlock]} {
+    if {$name in $cells || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
       continue
     }
     set clock 0

@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
   }
 }
 set named [dict size $members]
+set left_out 0
 while {[llength $pending]} {
   set inst [lindex $pending end]
   set pending [lrange $pending 0 end-1]
@@ -67,6 +68,40 @@ while {[llength $pending]} {
   }
 }
 
+# Leave out the gates that also drive cells outside the fence
+# A lane's window enable feeds both its read grant, which the readout takes,
+# and the lane's own window registers. Fenced with the readout, those gates
+# stood 540 um north of their lane across three bank rows, and the detailed
+# route of their nets ended the first route session at -0.390 ns (run R48).
+set shared 1
+while {$shared} {
+  set shared 0
+  dict for {name inst} $members {
+    if {[string match u_readout.* $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set outside [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && ![dict exists $members [[$load getInst] getName]]} {
+          set outside 1
+        }
+      }
+      if {$outside} {
+        dict unset members $name
+        puts "regions: [$inst getName] ([[$inst getMaster] getName]) left out, it drives [$net getName] beyond the fence"
+        incr shared
+        break
+      }
+    }
+  }
+  incr left_out $shared
+}
+
 # Fence them in a square above the center channel
 set region [odb::dbRegion_create $block readout]
 $region setRegionType INCLUSIVE
@@ -78,8 +113,8 @@ dict for {name inst} $members {
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-puts [format "regions: readout, %d named and %d other cells, %.0f um2 in a %.0f um square at x = %.1f um, y = %.1f um" \
-  $named [expr {[dict size $members] - $named}] $area $::env(READOUT_FENCE_UM) \
+puts [format "regions: readout, %d named and %d other cells, %d shared gates left out, %.0f um2 in a %.0f um square at x = %.1f um, y = %.1f um" \
+  $named [expr {[dict size $members] - $named}] $left_out $area $::env(READOUT_FENCE_UM) \
   [expr {$center / double($dbu)}] [expr {$fence_bottom / double($dbu)}]]
 
 # Keep routing room at the head of the center channel

@@ -35,10 +35,12 @@ proc report_routed_figures {when} {
 }
 
 # Count what the repair has to fix
+# Setup counts against the sizing's own margin, so that a pass runs until the
+# routed block holds that margin or the passes run out.
 proc routed_violations {} {
   set count 0
   foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -scene $corner -max] < 0.0 || [sta::worst_slack -scene $corner -min] < 0.0} {
+    if {[sta::worst_slack -scene $corner -max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack -scene $corner -min] < 0.0} {
       incr count
     }
   }

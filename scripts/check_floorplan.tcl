@@ -302,6 +302,7 @@ proc chain_reaches_port {net port} {
 set chained 0
 set chain_faults {}
 set lengths {}
+set functional_lengths {}
 set lockups 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -311,6 +312,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   set net [$bterm getNet]
   set length 0
+  set functional 0
   set previous_clock ""
   set previous_name ""
   set broken ""
@@ -342,8 +344,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set broken "$previous_clock to clk_reg at [$inst getName]"
         break
       }
+      if {[string match {*.stage1$*} $previous_name] &&
+          [[$inst findITerm D] getNet] ne [[[$block findInst $previous_name] findITerm Q] getNet]} {
+        set broken "the synchronizer stage $previous_name is followed by [$inst getName]"
+        break
+      }
       set previous_clock $clock
       incr length
+      if {![string match spare_* [$inst getName]]} {
+        incr functional
+      }
       if {$length > 100000} {
         set broken "a loop"
         break
@@ -362,15 +372,219 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend chain_faults "chain $chain: $broken"
   }
   lappend lengths $length
+  lappend functional_lengths $functional
   incr chained $length
 }
+
+# Hold the chains even in their working flops
+# The spare flops join the chain nearest to them, so they are left out.
 set lengths [lsort -integer $lengths]
-set text "[llength $lengths] chains of [lindex $lengths 0] to [lindex $lengths end] flops, $chained of $scan_flops scan flops chained, $lockups lockup latches"
+set functional_lengths [lsort -integer $functional_lengths]
+set text "[llength $lengths] chains of [lindex $lengths 0] to [lindex $lengths end] flops\
+  ([lindex $functional_lengths 0] to [lindex $functional_lengths end] without spares),\
+  $chained of $scan_flops scan flops chained, $lockups lockup latches"
 if {[llength $chain_faults]} {
   append text ": [join [lrange $chain_faults 0 3] {; }]"
 }
-set balanced [expr {[llength $lengths] == 8 && [lindex $lengths end] - [lindex $lengths 0] <= 10}]
+set balanced [expr {[llength $lengths] == 8 && [lindex $functional_lengths end] - [lindex $functional_lengths 0] <= 10}]
 report [expr {[llength $chain_faults] == 0 && $chained == $scan_flops && $balanced && $lockups >= 1 ? "PASS" : "FAIL"}] scan_chains $text
+
+# Check the spare cells
+proc clock_gated {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        if {[string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+          return 1
+        }
+        foreach pin {CLK A} {
+          set input [[$driver getInst] findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# Every cluster holds the whole mix, with its inputs on tie cells of its own
+# and its outputs open but for the flops' chain. Each named unit has a
+# cluster among its cells, and every point of the rows lies within the reach
+# of a cluster's center.
+set spare_roles {
+  flop0 sg13g2_sdfrbpq flop1 sg13g2_sdfrbpq nand2 sg13g2_nand2 nor2 sg13g2_nor2
+  inv0 sg13g2_inv inv1 sg13g2_inv aoi21 sg13g2_a21oi oai21 sg13g2_o21ai
+  mux2 sg13g2_mux2 xor2 sg13g2_xor2 buf4 sg13g2_buf
+}
+array unset cluster_cells
+array unset cluster_x
+array unset cluster_y
+set spare_faults {}
+set spare_cells 0
+set spare_ties 0
+set spare_flops 0
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^spare_(.+)_(flop[01]|nand2|nor2|inv[01]|aoi21|oai21|mux2|xor2|buf4|tie[0-9]+)$} $name -> unit role]} {
+    if {![[$inst getMaster] isBlock] && ![regexp {^sg13g2_(buf|tie|fill|decap|antenna|dlygate)} $master]} {
+      incr logic_cells
+    }
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend cluster_cells($unit) $role
+  lappend cluster_x($unit) $x
+  lappend cluster_y($unit) $y
+  if {![$inst isDoNotTouch] && ![string match flop* $role]} {
+    lappend spare_faults "$name is not dont_touch"
+  }
+  if {[string match tie* $role]} {
+    incr spare_ties
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        if {$loads > 8} {
+          lappend spare_faults "$name ties $loads inputs"
+        }
+      }
+    }
+    continue
+  }
+  incr spare_cells
+  if {![string match "[dict get $spare_roles $role]_*" $master]} {
+    lappend spare_faults "$name is $master"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni {CLK SCD SCE}} {
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend spare_faults "$name/$pin is not tied"
+      }
+    }
+    if {[$iterm isOutputSignal] && ![string match flop* $role] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      lappend spare_faults "$name/$pin has loads"
+    }
+  }
+  if {[string match flop* $role]} {
+    incr spare_flops
+    set clock [clock_port [$inst findITerm CLK]]
+    if {$clock ni {clk_core clk_reg}} {
+      lappend spare_faults "$name is clocked from '$clock'"
+    }
+    if {[clock_gated [$inst findITerm CLK]]} {
+      lappend spare_faults "$name is behind a clock gate"
+    }
+    if {[clock_port [$inst findITerm SCE]] ne "scan_en"} {
+      lappend spare_faults "$name/SCE is not on scan_en"
+    }
+  }
+}
+set clusters {}
+foreach unit [lsort [array names cluster_cells]] {
+  set roles [lsort [lsearch -all -inline -not -glob $cluster_cells($unit) tie*]]
+  if {$roles ne [lsort [dict keys $spare_roles]]} {
+    lappend spare_faults "cluster $unit holds [llength $roles] of [dict size $spare_roles] cells"
+  }
+  set cx [expr {[tcl::mathop::+ {*}$cluster_x($unit)] / double([llength $cluster_x($unit)])}]
+  set cy [expr {[tcl::mathop::+ {*}$cluster_y($unit)] / double([llength $cluster_y($unit)])}]
+  lappend clusters [list $unit $cx $cy]
+}
+
+# Find each unit's cluster among its cells
+foreach {unit prefix} [dict get $settings SPARE_UNITS] {
+  set index [lsearch -exact -index 0 $clusters $unit]
+  if {$index < 0} {
+    lappend spare_faults "no cluster for $prefix"
+    continue
+  }
+  lassign [lindex $clusters $index] unit cx cy
+  set nearest ""
+  foreach inst [$block getInsts] {
+    if {![string match "$prefix.*" [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot($x - $cx, $y - $cy) / $dbu}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || $nearest > 25.0} {
+    lappend spare_faults [format "cluster %s stands %.1f um from the cells of %s" $unit $nearest $prefix]
+  }
+}
+
+# Measure the spread over the rows
+set farthest 0.0
+set farthest_point ""
+if {[llength $clusters]} {
+  set rows [$block getRows]
+  set row_height [[lindex $rows 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  foreach row $rows {
+    set box [$row getBBox]
+    if {([$box yMin] / $row_height) % 3 != 0} {
+      continue
+    }
+    set sy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    for {set sx [expr {[$box xMin] + 5.0 * $dbu}]} {$sx < [$box xMax]} {set sx [expr {$sx + 10.0 * $dbu}]} {
+      set nearest ""
+      foreach cluster $clusters {
+        lassign $cluster unit cx cy
+        set distance [expr {hypot($sx - $cx, $sy - $cy)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest / $dbu > $farthest} {
+        set farthest [expr {$nearest / $dbu}]
+        set farthest_point [format "x = %.0f um, y = %.0f um" [expr {$sx / $dbu}] [expr {$sy / $dbu}]]
+      }
+    }
+  }
+}
+set reach [dict get $settings SPARE_REACH_UM]
+if {$farthest > $reach} {
+  lappend spare_faults [format "the point at %s lies %.1f um from a cluster" $farthest_point $farthest]
+}
+set minimum [expr {max([dict get $settings SPARE_MIN_CELLS], int(ceil(0.01 * $logic_cells)))}]
+if {$spare_cells < $minimum} {
+  lappend spare_faults "$spare_cells spare cells, fewer than $minimum"
+}
+set unit_clusters 0
+set unit_counts {}
+foreach {unit prefix} [dict get $settings SPARE_UNITS] {
+  if {[lsearch -exact -index 0 $clusters $unit] >= 0} {
+    incr unit_clusters
+    lappend unit_counts "$unit [llength [lsearch -all -inline -not -glob $cluster_cells($unit) tie*]]"
+  } else {
+    lappend unit_counts "$unit 0"
+  }
+}
+set text [format "%d clusters (%d in units, %d on the grid), %d spare cells (%d flops), %d tie cells, %d logic cells, every point of the rows within %.1f um of a cluster (reach %s um)" \
+  [llength $clusters] $unit_clusters [expr {[llength $clusters] - $unit_clusters}] $spare_cells $spare_flops $spare_ties $logic_cells $farthest $reach]
+append text ", by unit [join $unit_counts {, }]"
+if {[llength $spare_faults]} {
+  append text ": [join [lrange $spare_faults 0 3] {; }]"
+}
+report [expr {[llength $spare_faults] == 0 && [llength $clusters] > 0 ? "PASS" : "FAIL"}] spare_cells $text
 
 if {$failures} {
   puts "floorplan: FAIL, $failures items missed"
