@@ -9,7 +9,7 @@ GRADE = $(wildcard grade/grade.tcl)
 
 .PHONY: all grade grade-fault synth floorplan global_place place check-placed report-place check-floorplan \
   check-floorplan-fault image picture picture-routed \
-  cts global_route route gds signoff ci clean-flow
+  cts global_route route gds signoff ci clean-flow worst-endpoints
 
 all: place
 
@@ -106,6 +106,16 @@ check-floorplan-fault: place
 	else \
 	  echo "check-floorplan-fault: the check failed without lane 2's spare cluster, as it must"; \
 	fi
+
+# Worst setup endpoints at the global route and after the first route session
+worst-endpoints:
+	mkdir -p build/endpoints
+	ENDPOINTS_ODB=build/flow/results/5_1_grt.odb ENDPOINTS_SDC=build/flow/results/5_1_grt.sdc \
+	  ENDPOINTS_GUIDES=build/flow/results/route.guide ENDPOINTS_OUT=build/endpoints/global_route.txt \
+	  openroad -exit -no_init scripts/worst_endpoints.tcl
+	ENDPOINTS_ODB=build/flow/results/5_1_grt.odb ENDPOINTS_SDC=build/flow/results/5_1_grt.sdc \
+	  ENDPOINTS_SPEF=build/flow/objects/5_2_route_before_1_slow.spef ENDPOINTS_OUT=build/endpoints/route_session_1.txt \
+	  openroad -exit -no_init scripts/worst_endpoints.tcl
 
 # Continuous integration
 SIGNOFF = signoff run signoff/hoodoo_corr.toml
