@@ -110,17 +110,30 @@ foreach inst $macros {
 }
 puts "check_placed: [llength $macros] macros checked"
 
-# Check that every macro supply pin is on a supply net
-foreach inst $macros {
+# Check the supply pins that the last global_connect cannot reach
+# Cells added after the grid get their supplies from the final report's
+# global_connect, which leaves macros and dont_touch cells alone. In run R49
+# the supply pins of the dont_touch spare cells stayed on no net until
+# sign-off.
+set open_supply {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
       continue
     }
     set net [$iterm getNet]
     if {$net == "NULL" || [$net getSigType] ni {POWER GROUND}} {
-      fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      lappend open_supply "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
+}
+if {[llength $open_supply]} {
+  fail "[llength $open_supply] supply pins are not connected: [join [lrange $open_supply 0 4] {, }]"
+} else {
+  puts "check_placed: every supply pin of the macros and dont_touch cells is on a supply net"
 }
 
 # Check the grid of every supply net

@@ -395,8 +395,18 @@ foreach cluster $clusters {
     set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
   }
 
-  # Hold the gates, ties and tie nets as they are
-  # The flops stay free, since the tree builder stops on a dont_touch sink.
+  # Connect the supplies, then hold the gates, ties and tie nets as they are
+  # global_connect leaves the pins of a dont_touch cell alone, and in run R49
+  # sign-off found the supply pins of every spare gate and tie on no net. The
+  # flops stay free, since the tree builder stops on a dont_touch sink.
+  foreach inst $placed {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {VDD VSS}} {
+        $iterm connect [$block findNet $pin]
+      }
+    }
+  }
   foreach inst $placed {
     if {$inst ni $flops} {
       $inst setDoNotTouch 1
