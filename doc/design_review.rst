@@ -66,6 +66,16 @@ route stages and R48's records. It did not run the flow or a simulation. Its
 rows are SP-1 to SP-13 and RF-1 to RF-3, and each fix went into the change
 before trial T49 started, except where the row says that it stays open.
 
+Three answers to run R49's sign-off faults (a tree rule for regions with
+few sinks, a splice rule that keeps both scan hops of a spare short with the
+spare's supplies connected before ``dont_touch``, and a buffer repair in the
+fill step's session) were reviewed before any full run, from the
+requirements, the specification, the change and the records of runs R44,
+R48 and T49. The review did not run the flow. Its rows are TS-1 to TS-8,
+SS-1 to SS-5 and FE-1 to FE-8. The tree rule and the repair in the fill
+step were withdrawn, and the splice rule was kept back; only the supply
+connection and its check went onto main.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 30 25
@@ -738,3 +748,88 @@ before trial T49 started, except where the row says that it stays open.
      - Minor
      - The specification now says both.
      - Specification, Floorplan
+   * - TS-1
+     - A register alone in its region moves to another region's tap, which
+       can hang under another level-1 node of the H-tree than its lane's
+       tap, so its paths share only the root and level 0 with their launch
+       clock (the 0.29 ns of run R40).
+     - Major
+     - Withdrawn. The next form leaves the sinks and moves the tap of such a
+       region to the middle of its sinks, clear of the keep-outs.
+     - Open
+   * - TS-2
+     - The rule never compares the new tap with the old one, so a sink
+       beside a free tap can move a region pitch away, 0.2 to 0.3 ns later
+       at slow, against the 0.30 ns skew bar.
+     - Major
+     - Withdrawn with TS-1.
+     - Open
+   * - TS-3
+     - The distance to a tap ignores the macros, so a sink can join a tap
+       across a bank row, the cause of R49's 154 ps.
+     - Major
+     - Withdrawn with TS-1. A new rule must test the path from the tap to
+       its sinks against the keep-outs.
+     - Open
+   * - TS-4
+     - The code memory's clock pin could move with a small region.
+     - Moderate
+     - Withdrawn with TS-1. Macro clock pins keep their region's tap.
+     - Open
+   * - TS-5 to TS-8
+     - The spare rule measures to the region center and not to the tap
+       point, a region left with group gates alone still gets a branch, a
+       setting without any large region leaves sinks unclocked, and the
+       threshold of 4 had no reason.
+     - Moderate and Minor
+     - Withdrawn with TS-1. The spare rule of release 2.3 stays as it was
+       run in R49.
+     - Open
+   * - SS-1
+     - The splice rule that takes the larger of the two scan hops has no
+       bound and no macro test, so a spare can still drive a wire across a
+       bank row.
+     - Major
+     - Kept back. The splice stays as run in R49 until a rule with a bound
+       and a keep-out test is written.
+     - Open
+   * - SS-2
+     - Taking the larger hop ignores the hop that the splice replaces, so it
+       can add wire to a working register's output.
+     - Moderate
+     - Kept back with SS-1.
+     - Open
+   * - SS-3
+     - The placed-design gate checked only the macros' supply pins, so CI
+       passed R49's 1,222 open supply pins.
+     - Moderate
+     - The gate now checks the supply pins of macros and ``dont_touch``
+       cells, which the final ``global_connect`` cannot reach. It fails on
+       R49's placement (1,222 pins) and passes on trial T50's.
+     - ``flow/check_placed.tcl``, CI
+   * - SS-4, SS-5
+     - Short scan hops between different clock trees may need hold buffers,
+       and the specification did not state the splice cost or the supply
+       connection.
+     - Minor
+     - The specification states the supply connection. The splice text
+       stays as run.
+     - Specification, Spare cells
+   * - FE-1
+     - The repair in the fill step routes after the trunk's spacing
+       obstructions are gone, so a new wire can come within 0.42 um of a
+       trunk wire.
+     - Major
+     - Withdrawn. The buffer fallback belongs in the route stage's own
+       passes, behind the obstructions.
+     - Open
+   * - FE-2 to FE-8
+     - The repair did not read the router's DRC report, had no antenna round
+       (one was added for trial T51), did not gate setup and hold, did not bound
+       the buffer's move, missed clock nets that the database does not mark,
+       was missing from the finish stage's key for the settings it reads,
+       and was not in the specification.
+     - Moderate and Minor
+     - Withdrawn with FE-1. Its run on R49's database (trial T51) is recorded as
+       evidence for the fallback.
+     - Run R49 record

@@ -746,18 +746,20 @@ blockages and of the readout fence and 20 um around it. A grid point that
 lands within 100 um of another cluster is dropped, and any sampled point of
 the rows that stays beyond 225 um gets a cluster of its own. The block needs
 at least 1% of its logic cells and at least 450 spare cells, which is 453
-cells at the 45,265 logic cells of the placed block. On the placement of
-trial T49 the script builds 47 clusters, 517 spare cells with 94 flops, and
-188 tie cells, and every point of the rows lies within 224 um of a cluster.
+cells at the 45,265 logic cells of the placed block. In run R49 the script
+builds 47 clusters, 517 spare cells with 94 flops, and 188 tie cells, and
+every point of the rows lies within 224 um of a cluster.
 
 The clusters are created after global placement (``flow/spare_cells.tcl``).
 The script finds each unit's cells by name, takes the cell nearest to their
 median point as the cluster's place, and places the cells there in one row.
 Detailed placement then legalizes them with the rest. Every input is tied low
 through a tie cell with at most eight loads, each flop's reset is tied high,
-and every output is left open. The gates and their tie cells and nets are
-``dont_touch``, so no repair or sizing pass sizes or removes them, and a
-metal-only change first clears ``dont_touch`` on what it takes. The flops
+and every output is left open. The supply pins are connected first, because
+``global_connect`` leaves ``dont_touch`` cells alone (run R49). The gates and
+their tie cells and nets are then ``dont_touch``, so no repair or sizing
+pass sizes or removes them, and a metal-only change first clears
+``dont_touch`` on what it takes. The flops
 stay free, since the tree builder stops on a ``dont_touch`` sink, so a repair
 may size them.
 
@@ -771,9 +773,16 @@ can take it, never behind a synchronizer's first stage, and the second flop
 behind the first, so the added scan wire on a working flop's output stays
 short. A change that takes a spare flop therefore touches neither the tree
 nor a chain, and its functional input replaces the tie. The chains stay even
-in their working flops (1005 and 1006 flops), and in trial T49 the spares
-add 3 to 35 flops to a chain, which lengthens the longest chain by 4%. At about 12 uW per
-register clocked in every cycle, the spare flops add about 1.2 mW.
+in their working flops (1005 and 1006 flops), and in run R49 the spares
+add 3 to 35 flops to a chain, which lengthens the longest chain by 4%. The
+rule does not yet keep a spare from driving a long wire: in run R49 a spare
+pair went behind a flop north of the bank block whose follower stands in
+lane 1's channel, and the pair's scan wire across the bank missed the slew
+limit (1.53 ns against 1 ns at slow).
+
+At about 12 uW per register on every clock edge, the spare flops add about
+1.2 mW (an estimate). Run R49 reads 90.87 mW at typical against R48's
+89.35 mW, with the placement changed by the fence rule as well.
 
 The README and the run records give the logic cells without spares, the
 spare cells and the placed cells apart. The floorplan check counts the

@@ -574,3 +574,47 @@ stood before their first commit (c440b7a).
      - 0 router markers, DRC 0, LVS clean
      - 1,137,930 cells, 819,622 macros
      - r48_route_sizing_full_run.rst
+   * - T49
+     - e859031's flow, from R48's synthesis and floorplan
+     - 40
+     - global route (trial); floorplan check PASS with 517 spare cells
+     - +0.24 (global route, slow, flow)
+     - 0
+     - +0.14
+     - 0
+     - not routed
+     - n/a
+     - t49_spare_cells_trial.rst
+   * - R49
+     - e859031 from an empty folder
+     - 40
+     - GDS; SIGNOFF FAIL (25 passed; grid, ir, clocks, electrical failed)
+     - +0.133 (sign-off, slow, func); +0.045 after the first route session
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 1,142,056 cells, 819,622 macros
+     - r49_spare_cells_full_run.rst
+   * - T50
+     - R49's floorplan with the supply connection, a splice rule and a tree rule
+     - 40
+     - placement (trial), stopped; placed-design gate PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - r49_spare_cells_full_run.rst
+   * - T51
+     - R49's routed database with a buffer repair before fill
+     - 40
+     - GDS (trial); sign-off electrical, slack, routing, antenna PASS, clocks FAIL
+     - +0.133 (sign-off, slow, func)
+     - 0
+     - +0.073 (fast)
+     - 0
+     - not checked by DRC or LVS
+     - n/a
+     - r49_spare_cells_full_run.rst

@@ -8,7 +8,15 @@ The picture is the routed block of run R48 (`make picture-routed`, `flow/image.t
 
 ## Status
 
-**Release 2.2 is signed off: commit e4f45e8 with run R48, SIGNOFF PASS, every own check passes, and sign-off power at typical on the sustained workload is 89.35 mW against the 100 mW target.** Run R48 built commit 0722b84 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r48_route_sizing_full_run.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: floorplan, trunk width and layers (0 of 977 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report (skew 0.209 / 0.180 / 0.156 ns at slow / typical / fast against the 0.30 ns bar), scan shift, four-state and EM (worst ratio 0.398). `signoff/pending` is empty. Commit 096e265 puts R48's figures in `runs/signoff.csv`; its flow files equal 0722b84's. In R48's clone, brought to 096e265, with R48's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release -j 8`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; not applicable: frozen, rebuilt, levels and faults (the configuration lists no frozen item, rebuilt view or fault; the block is one level). The release commit e4f45e8 follows 096e265 and changes documents only: this README, the integration notes on R48's figures, the specification's grid sizing table, the run records and the routed picture. In R48's clone brought to e4f45e8, with R48's build folder, every flow stage was again up to date, and the release run gives the same verdict: SIGNOFF PASS, 30 passed, the record check 18 of 18. The commit after e4f45e8 changes this README and the R48 run record only, to name the release commit. Release 2.1 (commit 222fc5b, run R35, 118.59 mW) is superseded.
+**Release 2.2 is the signed-off release: commit e4f45e8 with run R48, SIGNOFF PASS, every own check passes, and sign-off power at typical on the sustained workload is 89.35 mW against the 100 mW target.** Its figures are in the tables below. Release 2.1 (commit 222fc5b, run R35) is superseded.
+
+**Release 2.3 (setup margin and spare cells) is not signed off.** Main carries its changes: spare cells for a metal-only change, a readout fence that takes only the gates whose loads all lie in it, and a route-stage sizing margin of 0.12 ns (specification, sections Floorplan and Spare cells). Run R49 built commit e859031 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r49_spare_cells_full_run.rst). It meets the release's setup target: sign-off setup at slow in func is +0.133 ns against +0.10 ns (R48: +0.030 ns), every mode and corner holds setup and hold (hold at fast +0.073 ns), and the first route session ends at +0.045 ns against R48's -0.390 ns. Sign-off power at typical on the sustained workload is 90.87 mW. The sign-off command gives SIGNOFF FAIL: 25 passed; failed: grid, ir, clocks and electrical; not applicable: frozen, rebuilt, levels, faults and record. The four failures come from three faults of the spare cells and the tree:
+
+- grid and ir: the supply pins of the 611 `dont_touch` spare gates and tie cells are on no net, since `global_connect` leaves `dont_touch` cells alone. Fixed on main: the spare cell script connects them before it sets `dont_touch`, and the placed-design gate now checks the supply pins of macros and `dont_touch` cells (it fails on R49's placement with 1,222 pins and passes on trial T50's). Not yet in a full run.
+- electrical: the spare flop `spare_grid14_flop1` drives its scan chain's wire across lane 1's Q bank, 1.528 ns against the 1 ns slew limit at slow. The route stage's sizing found the larger flop 7.6 um from its place, against its 5 um limit, and put it back. Open. A buffer at the flop's output, routed in the fill step's session on R49's routed database, brought every slew under its limit with setup and hold unchanged (trial T51); the next run needs that fallback in the route stage's own passes and a splice rule that keeps a spare from driving a long wire (review rows FE-3 and SS-1).
+- clocks: `u_lane1.store_sum_q[16]`, the only sink of an H-tree tap that stands across lane 1's Q bank from it, sees 154 ps at its clock pin at typical against 150 ps. Open. A first rule that moved the sinks of small regions to other taps was reviewed before any run and withdrawn (review rows TS-1 to TS-3).
+
+For release 2.2, run R48 built commit 0722b84 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r48_route_sizing_full_run.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: floorplan, trunk width and layers (0 of 977 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report (skew 0.209 / 0.180 / 0.156 ns at slow / typical / fast against the 0.30 ns bar), scan shift, four-state and EM (worst ratio 0.398). `signoff/pending` is empty. Commit 096e265 puts R48's figures in `runs/signoff.csv`; its flow files equal 0722b84's. In R48's clone, brought to 096e265, with R48's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release -j 8`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; not applicable: frozen, rebuilt, levels and faults (the configuration lists no frozen item, rebuilt view or fault; the block is one level). The release commit e4f45e8 follows 096e265 and changes documents only: this README, the integration notes on R48's figures, the specification's grid sizing table, the run records and the routed picture. In R48's clone brought to e4f45e8, with R48's build folder, every flow stage was again up to date, and the release run gives the same verdict: SIGNOFF PASS, 30 passed, the record check 18 of 18. The commit after e4f45e8 changes this README and the R48 run record only, to name the release commit.
 
 Release 2.2 carries the power recovery against release 2.1: clock gates for the registers that load on events (one gate per lag group, the group dump registers, the readout lines, the input FIFO, the sequencer's next code word and the bridge's read data), one clock tap per lane for its registers and banks, a move of lane cells back to their side of the core center after global placement, a leaf pass of the global-route clock balance, the move of registers that hang on nets of tree buffers to a leaf buffer below them at the tree stage, and a route repair that buffers a driver it cannot size further and tries the sizes between when a cell cannot grow in place. The function at the ports, the outline, the pin order, the modes, the 8 scan chains, the limits, the trunk rule and the skew bar are unchanged, and the testbench is the locked one of release 2.0. The power by unit and by clock tree level of R35 and R48 is in the specification (section Power).
 
@@ -17,6 +25,21 @@ The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad ses
 The runs on the way: R40 (c48c0f9, the gating alone) failed slack, slew and the skew bar (0.350 ns); R44 (5572122, lane taps, leaf pass, route buffering) gave SIGNOFF PASS at 89.53 mW but a skew of 0.332 ns, set by a net that a leaf pass pad turned into a trunk net, which then detoured (runs/r44_lane_taps_full_run.rst); R47 (e818467, registers moved off the tree nets) brought the routed skew to 0.209 ns but ended the route stage at -0.351 ns, since a cell that the sizing grew was put back, and its finish stage stopped on a cell put back without its orientation (runs/r47_tree_registers_full_run.rst). R48 fixes both in the route repair.
 
 CI (`bash .ci/run`) passes on commit 096e265 in a fresh clone with an empty HOME and an empty build folder, in 22 min 33 s beside the release run at eight threads, and CI's own run of 096e265 took 17 min 50 s; the release commit changes documents only against it. CI runs the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check and its fault case, and the early sign-off run on the placed database.
+
+Run R49 (release 2.3's changes, not signed off) against release 2.2, from sign-off:
+
+| Figure | R48 (release 2.2, 0722b84) | R49 (e859031) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 29 | SIGNOFF FAIL, 25 passed; grid, ir, clocks, electrical failed |
+| Setup func, slow / typical / fast | +0.030 / +1.875 / +1.909 ns | +0.133 / +1.846 / +1.956 ns |
+| Setup shift | +0.867 / +3.387 / +4.797 ns | +1.247 / +3.614 / +4.935 ns |
+| Hold func, slow / typical / fast | +0.235 / +0.152 / +0.068 ns | +0.181 / +0.165 / +0.073 ns |
+| Hold shift | +0.235 / +0.152 / +0.068 ns | +0.249 / +0.165 / +0.073 ns |
+| Setup after the first route session, slow (route stage) | -0.390 ns | +0.045 ns |
+| Power at typical, sustained workload | 89.35 mW (clock network 32.58 mW) | 90.87 mW (clock network 33.78 mW) |
+| Cells: logic (sign-off count), spare, placed | 45,282, none, 67,442 | 45,282, 517 with 188 tie cells, 67,577 |
+| Router markers, DRC, LVS | 0, 0, clean | 0, 0, clean |
+| Coverage, mutants | 99.74% / 99.71%, 27 of 30 and 15 of 20 | the same |
 
 Release 2.2 against release 2.1, both from sign-off and the clock report:
 
@@ -69,12 +92,14 @@ Every figure in the table comes from run R48's sign-off and own checks; the benc
 
 Release 2.2 has no open check. These are open:
 
-- The lane 0 window path. In R47 and R48 the worst path after the first route session runs from `u_lane0.window_busy`, on a region tap, to the `u_lane0.window_value` registers on lane 0's tap, at -0.390 ns; the route repair closed it to +0.030 ns at sign-off only through three sizing passes, and one of its buffers could not grow to sg13g2_buf_8 because it would move 11.3 um. Setup at slow in func stays thin.
+- Release 2.3 is not signed off. Two of run R49's three faults are open: the spare flop that drives its chain's wire across a bank row (electrical) and the lone register across lane 1's Q bank from its tap (clocks, 154 ps at typical). The third (spare supply pins, grid and ir) is fixed on main and checked by the placed-design gate, but not yet in a full run (see Status).
+- Release 2.2's own margin: setup at slow in func is +0.030 ns there, resting on the route stage's sizing passes (lane 0's window enable, -0.390 ns after R48's first route session). Run R49 removes the cause (+0.045 ns after its first route session, +0.133 ns at sign-off).
+- A lane's read grant gate stays in the readout fence, since all its loads are there, so three or four of its input nets per lane cross the bank rows (review RF-2). The floorplan check's fault case takes away a unit cluster only (review SP-9).
 - The south half of the H-tree is still the regular grid (review CR-1), and a lane tree of lane 1 or 3 may go round its bank column (review LT-2). The moved lane cells are counted only before legalization (review LT-7). The leaf pass pads with a nominal buffer delay that reads longer at slow (review LB-3), and the SRAM clock pins arrive earlier after the tree stage for a cause not checked (review TR-8).
 
 Known weaknesses:
 
-- The route-stage repair sizes cells, buffers for hold and, on main, puts a buffer at the output of a driver over its slew or capacitance limit that has no larger size. It cannot split a load or buffer for setup; such a buffer would have to be decided without parasitics on the new nets, which made the block worse in runs R15 and R25.
+- The route-stage repair sizes cells, buffers for hold and puts a buffer at the output of a driver over its slew or capacitance limit that has no larger size. A driver whose larger size would move more than 5 um is put back and stays over its limit (R49). It cannot split a load or buffer for setup; such a buffer would have to be decided without parasitics on the new nets, which made the block worse in runs R15 and R25.
 - The flow's corners are slow and fast; typical is judged by sign-off only.
 - The detailed router behaves differently in its second and later runs of one session: after a trunk route it ran 23 times slower, and with FIXED wires in the block it left nets unrouted after the antenna repair (runs R28 and R29). It also reads a saved wire at its layer's default width, whatever rule the wire has (run R31). The causes inside the router were not looked into further; the route stage works around them with sessions of their own and the width patches.
 - The EM limits of the technology LEF are stated for 105 C, and the slow corner is at 125 C (integration notes, Electromigration).
@@ -107,23 +132,24 @@ Known weaknesses:
 bash .ci/run
 ```
 
-It runs `make ci`: the grade script and its fault case (`make grade-fault`), `signoff run signoff/hoodoo_corr.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the placed-design gate (`flow/check_placed.tcl`), the floorplan and scan check (`scripts/check_floorplan.tcl`) with its fault case, and `signoff run --early` on the placed database.
+It runs `make ci`: the grade script and its fault case (`make grade-fault`), `signoff run signoff/hoodoo_corr.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the placed-design gate (`flow/check_placed.tcl`, which also checks the supply pins of macros and `dont_touch` cells), the floorplan, scan and spare cell check (`scripts/check_floorplan.tcl`) with its two fault cases, and `signoff run --early` on the placed database.
 
 ## Building
 
 | Command | Result | Last run |
 |---|---|---|
-| `make grade` | graded Liberty copies, the grade SDC block and the trunk rule in build/grade | R48 |
-| `make synth`, `make floorplan`, `make place` | the flow stages in build/flow; a stage runs again only when its inputs' content changes | R48 |
-| `make cts`, `make global_route` | clock tree with the lane taps and the register move of `flow/tree_registers.tcl`, then global route with the balance, its leaf pass and the repair of `flow/grt_repair.tcl` | R48 |
-| `make route` | detailed route: the trunk routed first (`flow/trunk_route.tcl`), the block routed around it behind spacing obstructions, then antenna rounds, sizing and buffering passes and the removal of the obstructions, each in a session of its own (`flow/route_round.tcl`) | R48 |
-| `make gds` | fill, final reports and GDS | R48 |
-| `make signoff` | GDS, then `signoff run signoff/hoodoo_corr.toml` and every own check (`scripts/signoff.sh`) | R48 (closed) |
+| `make grade` | graded Liberty copies, the grade SDC block and the trunk rule in build/grade | R49 |
+| `make synth`, `make floorplan`, `make place` | the flow stages in build/flow, with the spare cells of `flow/spare_cells.tcl` after global placement; a stage runs again only when its inputs' content changes | R49 (spare supply connection of 222ace3: trial T50 and CI) |
+| `make cts`, `make global_route` | clock tree with the lane taps and the register move of `flow/tree_registers.tcl`, then global route with the balance, its leaf pass and the repair of `flow/grt_repair.tcl` | R49 |
+| `make route` | detailed route: the trunk routed first (`flow/trunk_route.tcl`), the block routed around it behind spacing obstructions, then antenna rounds, sizing and buffering passes and the removal of the obstructions, each in a session of its own (`flow/route_round.tcl`) | R49 |
+| `make gds` | fill, final reports and GDS | R49 |
+| `make signoff` | GDS, then `signoff run signoff/hoodoo_corr.toml` and every own check (`scripts/signoff.sh`) | R48 (closed); R49 (SIGNOFF FAIL) |
 | `make views`, `make views-check` | the hand-off views and their read-back | R48 |
 | `make port-figures` | the port timing figures of the integration notes, one mode and corner a session, from the routed block and the views | R48 |
 | `make picture-routed` | the routed picture | R48 |
 | `make power-breakdown` | sign-off power by unit and by clock tree level (`scripts/power_breakdown.py`), in build/power | R48 |
-| `make ci` | the CI sequence | CI on the release commit |
+| `make worst-endpoints` | the 20 worst clk_core register endpoints at slow at the global route and after the first route session (`scripts/worst_endpoints.tcl`), in build/endpoints | R48, R49 |
+| `make ci` | the CI sequence | CI on main |
 
 The flow runs at eight threads (`NUM_CORES`); the thread count is part of each stage's inputs. `build/` may be a link to a cache folder. The flow has no other options: the separate ECO stage, release 1.1's route stage and the route stage without its sizing passes were removed, since no run of this flow used them (an earlier release is rebuilt from its own commit, as run R33 showed).
 
@@ -133,12 +159,12 @@ Each is seen to fail on a damaged input by its `-fault` target, and the grade sc
 
 | Target | What it checks | Last result |
 |---|---|---|
-| `check-floorplan` | outline, utilization, macros, keep-outs, pins, supply layer, routing layers, scan flops and chains, and the chain order at the clock change | PASS (R48) |
+| `check-floorplan` | outline, utilization, macros, keep-outs, pins, supply layer, routing layers, scan flops and chains (even in their working flops), the chain order at the clock change and behind each synchronizer's first stage, and the spare cells (mix, ties, clocks, one cluster per unit, spread); its fault cases are a damaged floorplan and the placed block without lane 2's cluster | PASS, 47 clusters, 517 spare cells, every row point within 223.6 um (R49) |
 | `check-scan` | a PRBS and an alternating pattern through every chain of the routed netlist in Icarus | PASS (R48) |
 | `check-xprop` | four-state RTL simulation through both resets and traffic | PASS (R48) |
-| `check-trunk` | every trunk net's wires on Metal4 and Metal5 at the rule width | PASS, 0 of 977 trunk nets (R48) |
-| `check-trunk-spacing` | no Metal4 or Metal5 shape of another net (wire, via landing, patch, pin, macro pin, obstruction, grid) within the rule's 0.42 um of a trunk wire, via landing or patch, the trunk's own pin access within 3 um of its cells left out | PASS, 0 places (R48; R32's database: 19) |
-| `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner | PASS, 0.209 / 0.180 / 0.156 ns (R48) |
+| `check-trunk` | every trunk net's wires on Metal4 and Metal5 at the rule width | PASS, 0 of 1,023 trunk nets (R49) |
+| `check-trunk-spacing` | no Metal4 or Metal5 shape of another net (wire, via landing, patch, pin, macro pin, obstruction, grid) within the rule's 0.42 um of a trunk wire, via landing or patch, the trunk's own pin access within 3 um of its cells left out | PASS, 0 places (R49; R32's database: 19) |
+| `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner | PASS, 0.291 / 0.186 / 0.140 ns (R49; R48: 0.209 / 0.180 / 0.156 ns) |
 | `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.398 (R48) |
 | `views-check` | every hand-off view read back by the tool that consumes it | PASS (R48) |
 
