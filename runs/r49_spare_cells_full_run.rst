@@ -89,7 +89,8 @@ worst-endpoints``), against R48's:
      - none
      - 10, from +0.360 ns
      - 2, from +0.103 ns
-   * - Sequencer slot control, array sample broadcast, ``res_ready``
+   * - Sequencer slot control, array sample broadcast, a lag's start flag,
+       ``res_ready``
      - none
      - none
      - 10, from +0.282 ns
@@ -117,7 +118,22 @@ Sign-off
    SIGNOFF FAIL hoodoo_corr (not signed off): 25 passed; failed: grid, ir, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 Structure, equivalence, RTL match, crossings, gate simulation, LVS, DRC,
-routing, antennas and slack pass with the spares in place. The figures
+routing, antennas and slack pass with the spares in place. Of the own
+checks, the floorplan, trunk, trunk spacing, clock report, scan shift and
+four-state checks pass, and the EM check fails because it cannot run (the
+IR check's current file is missing):
+
+::
+
+   clock: slow figure clk_core registers 8052 insertion min 2.621 mean 2.733 max 2.912 ns skew 0.291 ns
+   clock: typical figure clk_core registers 8052 insertion min 1.704 mean 1.782 max 1.890 ns skew 0.186 ns
+   clock: fast figure clk_core registers 8052 insertion min 1.195 mean 1.255 max 1.335 ns skew 0.140 ns
+   scan: PASS, 8 chains shift 1297 random and 1297 alternating bits at their listed lengths
+   em: FAIL build/signoff/hoodoo_corr/ir/VDD.current.csv is missing
+
+The skew at slow, 0.291 ns against the 0.30 ns bar (R48: 0.209 ns), is set
+by the readout's line registers behind their clock gate at 2.912 ns. What
+sets the early end was not looked into. The figures
 against R48:
 
 .. list-table::

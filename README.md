@@ -10,7 +10,7 @@ The picture is the routed block of run R48 (`make picture-routed`, `flow/image.t
 
 **Release 2.2 is the signed-off release: commit e4f45e8 with run R48, SIGNOFF PASS, every own check passes, and sign-off power at typical on the sustained workload is 89.35 mW against the 100 mW target.** Its figures are in the tables below. Release 2.1 (commit 222fc5b, run R35) is superseded.
 
-**Release 2.3 (setup margin and spare cells) is not signed off.** Main carries its changes: spare cells for a metal-only change, a readout fence that takes only the gates whose loads all lie in it, and a route-stage sizing margin of 0.12 ns (specification, sections Floorplan and Spare cells). Run R49 built commit e859031 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r49_spare_cells_full_run.rst). It meets the release's setup target: sign-off setup at slow in func is +0.133 ns against +0.10 ns (R48: +0.030 ns), every mode and corner holds setup and hold (hold at fast +0.073 ns), and the first route session ends at +0.045 ns against R48's -0.390 ns. Sign-off power at typical on the sustained workload is 90.87 mW. The sign-off command gives SIGNOFF FAIL: 25 passed; failed: grid, ir, clocks and electrical; not applicable: frozen, rebuilt, levels, faults and record. The four failures come from three faults of the spare cells and the tree:
+**Release 2.3 (setup margin and spare cells) is not signed off.** Main carries its changes: spare cells for a metal-only change, a readout fence that takes only the gates whose loads all lie in it, and a route-stage sizing margin of 0.12 ns (specification, sections Floorplan and Spare cells). Run R49 built commit e859031 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r49_spare_cells_full_run.rst). It meets the release's setup target: sign-off setup at slow in func is +0.133 ns against +0.10 ns (R48: +0.030 ns), every mode and corner holds setup and hold (hold at fast +0.073 ns), and the first route session ends at +0.045 ns against R48's -0.390 ns. Sign-off power at typical on the sustained workload is 90.87 mW. The sign-off command gives SIGNOFF FAIL: 25 passed; failed: grid, ir, clocks and electrical; not applicable: frozen, rebuilt, levels, faults and record. The own checks pass but one: floorplan with the spare cells, trunk width (1,023 trunk nets) and spacing, clock report (skew 0.291 / 0.186 / 0.140 ns at slow / typical / fast, 9 ps under the bar at slow, its late end the readout line registers at 2.912 ns), scan shift through the chains with their spare flops, and four-state. The EM check fails because it cannot run: it reads the currents of the sign-off IR check, which stopped. The sign-off failures come from three faults of the spare cells and the tree:
 
 - grid and ir: the supply pins of the 611 `dont_touch` spare gates and tie cells are on no net, since `global_connect` leaves `dont_touch` cells alone. Fixed on main: the spare cell script connects them before it sets `dont_touch`, and the placed-design gate now checks the supply pins of macros and `dont_touch` cells (it fails on R49's placement with 1,222 pins and passes on trial T50's). Not yet in a full run.
 - electrical: the spare flop `spare_grid14_flop1` drives its scan chain's wire across lane 1's Q bank, 1.528 ns against the 1 ns slew limit at slow. The route stage's sizing found the larger flop 7.6 um from its place, against its 5 um limit, and put it back. Open. A buffer at the flop's output, routed in the fill step's session on R49's routed database, brought every slew under its limit with setup and hold unchanged (trial T51); the next run needs that fallback in the route stage's own passes and a splice rule that keeps a spare from driving a long wire (review rows FE-3 and SS-1).
@@ -24,7 +24,7 @@ The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad ses
 
 The runs on the way: R40 (c48c0f9, the gating alone) failed slack, slew and the skew bar (0.350 ns); R44 (5572122, lane taps, leaf pass, route buffering) gave SIGNOFF PASS at 89.53 mW but a skew of 0.332 ns, set by a net that a leaf pass pad turned into a trunk net, which then detoured (runs/r44_lane_taps_full_run.rst); R47 (e818467, registers moved off the tree nets) brought the routed skew to 0.209 ns but ended the route stage at -0.351 ns, since a cell that the sizing grew was put back, and its finish stage stopped on a cell put back without its orientation (runs/r47_tree_registers_full_run.rst). R48 fixes both in the route repair.
 
-CI (`bash .ci/run`) passes on commit 096e265 in a fresh clone with an empty HOME and an empty build folder, in 22 min 33 s beside the release run at eight threads, and CI's own run of 096e265 took 17 min 50 s; the release commit changes documents only against it. CI runs the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check and its fault case, and the early sign-off run on the placed database.
+CI (`bash .ci/run`) passes on commit 222ace3 (the spare supply connection and its check on top of R49's flow) in a fresh clone with an empty HOME and an empty build folder, in 27 min 25 s beside run R49's last own checks and a sign-off trial at eight threads (global placement alone took 9 min 58 s, against 6 min 55 s in R49). The placed-design gate passes there with every supply pin of the spare cells connected. CI on release 2.2's commit 096e265 took 17 min 50 s in CI's own run. CI runs the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check with the spare cells and its two fault cases, and the early sign-off run on the placed database.
 
 Run R49 (release 2.3's changes, not signed off) against release 2.2, from sign-off:
 
@@ -37,6 +37,7 @@ Run R49 (release 2.3's changes, not signed off) against release 2.2, from sign-o
 | Hold shift | +0.235 / +0.152 / +0.068 ns | +0.249 / +0.165 / +0.073 ns |
 | Setup after the first route session, slow (route stage) | -0.390 ns | +0.045 ns |
 | Power at typical, sustained workload | 89.35 mW (clock network 32.58 mW) | 90.87 mW (clock network 33.78 mW) |
+| Skew among clk_core registers, slow / typical / fast (clock report) | 0.209 / 0.180 / 0.156 ns | 0.291 / 0.186 / 0.140 ns |
 | Cells: logic (sign-off count), spare, placed | 45,282, none, 67,442 | 45,282, 517 with 188 tie cells, 67,577 |
 | Router markers, DRC, LVS | 0, 0, clean | 0, 0, clean |
 | Coverage, mutants | 99.74% / 99.71%, 27 of 30 and 15 of 20 | the same |
@@ -160,17 +161,17 @@ Each is seen to fail on a damaged input by its `-fault` target, and the grade sc
 | Target | What it checks | Last result |
 |---|---|---|
 | `check-floorplan` | outline, utilization, macros, keep-outs, pins, supply layer, routing layers, scan flops and chains (even in their working flops), the chain order at the clock change and behind each synchronizer's first stage, and the spare cells (mix, ties, clocks, one cluster per unit, spread); its fault cases are a damaged floorplan and the placed block without lane 2's cluster | PASS, 47 clusters, 517 spare cells, every row point within 223.6 um (R49) |
-| `check-scan` | a PRBS and an alternating pattern through every chain of the routed netlist in Icarus | PASS (R48) |
-| `check-xprop` | four-state RTL simulation through both resets and traffic | PASS (R48) |
+| `check-scan` | a PRBS and an alternating pattern through every chain of the routed netlist in Icarus | PASS (R49, chains of 1009 to 1041 flops with the spares) |
+| `check-xprop` | four-state RTL simulation through both resets and traffic | PASS (R49) |
 | `check-trunk` | every trunk net's wires on Metal4 and Metal5 at the rule width | PASS, 0 of 1,023 trunk nets (R49) |
 | `check-trunk-spacing` | no Metal4 or Metal5 shape of another net (wire, via landing, patch, pin, macro pin, obstruction, grid) within the rule's 0.42 um of a trunk wire, via landing or patch, the trunk's own pin access within 3 um of its cells left out | PASS, 0 places (R49; R32's database: 19) |
 | `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner | PASS, 0.291 / 0.186 / 0.140 ns (R49; R48: 0.209 / 0.180 / 0.156 ns) |
-| `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.398 (R48) |
+| `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.398 (R48); R49: FAIL, not run, since the sign-off IR check stopped on the spare cells' open supply pins |
 | `views-check` | every hand-off view read back by the tool that consumes it | PASS (R48) |
 
 ## Verification
 
-The testbench (`tb/`) is written from the interface specification against an untimed reference model. Its eleven runs cover the sustained workload, each reset alone and together at the minimum length, register resets at every edge of a bank or code write, resets in test mode, alignment with bursts, the stop, realignment and overflow sweep over a block's closing samples, the bank window, the FIFO contract, result-port stalls, code and repetition limits, the registers and two random runs. The bench also times the first acknowledge after every core reset against the interface specification's earliest edge; on a copy of the RTL whose bridge reset copy is one flop deep (`tests/cases/ack_delay_fault.patch`) it fails, as it must. All runs pass in RTL simulation and in gate simulation of the synthesized and final netlists (R48).
+The testbench (`tb/`) is written from the interface specification against an untimed reference model. Its eleven runs cover the sustained workload, each reset alone and together at the minimum length, register resets at every edge of a bank or code write, resets in test mode, alignment with bursts, the stop, realignment and overflow sweep over a block's closing samples, the bank window, the FIFO contract, result-port stalls, code and repetition limits, the registers and two random runs. The bench also times the first acknowledge after every core reset against the interface specification's earliest edge; on a copy of the RTL whose bridge reset copy is one flop deep (`tests/cases/ack_delay_fault.patch`) it fails, as it must. All runs pass in RTL simulation and in gate simulation of the synthesized and final netlists (R48, and R49 with the spare cells).
 
 Coverage: 99.74% of lines and 99.71% of branches. The default of two state machines whose codes are all named is excluded with its reason.
 
