@@ -175,9 +175,9 @@ export OR_SEED = 7
 # the router keeps its wiring and routes only the changed nets. The repair
 # sizes cells on the extracted wires, adds buffers for hold and buffers the
 # output of a driver over its slew or capacitance limit that has no larger
-# size, and a block that holds the setup margin with no other violation is
-# left as it is. Its earlier form, with the resizer's buffering, made setup
-# worse in runs R15 and R25.
+# size or whose larger size would move too far, and a block that holds the
+# setup margin with no other violation is left as it is. Its earlier form,
+# with the resizer's buffering, made setup worse in runs R15 and R25.
 # Sizing on the extracted wires: slew to 10% under its limit, setup to 0.12 ns
 # at every corner in up to three rounds of the paths under it, each change
 # worth at least 2 ps, hold kept at or above 0.02 ns (or where it stood), and

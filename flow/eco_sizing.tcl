@@ -97,20 +97,21 @@ proc eco_driver_ok {kind inst limit} {
   return 1
 }
 
-# Buffer the output of a driver that has no larger size
+# Buffer the output of a driver that has no larger size, or whose larger size
+# was put back
 # The buffer stands at the driver and takes every load of its net, so the
 # driver sees only the short net to the buffer. In run R40 an SRAM capture
 # flop (sg13g2_sdfrbpq_2, the largest scan flop) drove 900 um of wire to the
 # adder and the readout and missed the slew limit at slow by 78 ps. The new
 # nets carry no parasitics until the next extraction, which the next pass
 # reads. Clock nets are left to the tree.
-proc eco_buffer_driver {kind inst master} {
+proc eco_buffer_driver {kind inst master {reason "no larger size"}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   foreach out [get_pins -quiet -of_objects [get_cells $inst] -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $out]
     if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-      puts "eco: $kind at $inst ($master): no larger size, clock or unconnected net left alone"
+      puts "eco: $kind at $inst ($master): $reason, clock or unconnected net left alone"
       continue
     }
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
@@ -119,7 +120,7 @@ proc eco_buffer_driver {kind inst master} {
       -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]]
     set name [[sta::sta_to_db_inst $buffer] getName]
     lappend ::eco_buffers $name
-    puts "eco: $kind at $inst ($master): no larger size, $name ($::env(ECO_BUFFER_CELL)) takes its $loads loads"
+    puts "eco: $kind at $inst ($master): $reason, $name ($::env(ECO_BUFFER_CELL)) takes its $loads loads"
   }
 }
 
@@ -156,6 +157,7 @@ proc eco_fix_electrical {kind changes_var} {
     if {![dict exists $changes $inst]} {
       dict set changes $inst $master
     }
+    lappend ::eco_electrical [list $inst $kind]
     puts "eco: $kind, $inst $master -> $size"
   }
 }

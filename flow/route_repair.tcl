@@ -65,11 +65,22 @@ proc route_repair_edit {pass} {
   global_route -start_incremental
   set changes [dict create]
   set ::eco_buffers {}
+  set ::eco_electrical {}
   eco_fix_electrical slew changes
   eco_fix_electrical capacitance changes
   eco_fix_setup changes
   set reverted [eco_legalize $changes $places]
   puts "eco: pass $pass, [dict size $changes] cells sized, [llength $reverted] of them put back"
+
+  # Buffer a driver over its limit whose larger size was put back
+  # In run R49 a spare flop 0.53 ns over the slew limit could not grow in
+  # place in either pass and stayed over it.
+  foreach entry $::eco_electrical {
+    lassign $entry inst kind
+    if {$inst in $reverted} {
+      eco_buffer_driver $kind $inst [get_name [get_lib_cells -of_objects [get_cells $inst]]] "larger size put back"
+    }
+  }
 
   # Legalize the new buffers beside their drivers
   if {[llength $::eco_buffers]} {

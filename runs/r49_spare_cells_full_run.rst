@@ -227,3 +227,18 @@ database (setup +0.133 ns, hold +0.073 ns), and clocks still fails at the
 lone register. The review found that this repair routes after the trunk's
 spacing obstructions are gone (FE-1), so it was not put on main: the buffer
 fallback belongs in the route stage's own passes.
+
+T52 (on R49's routed database, the route stage's sizing pass of main with
+its new step, without the route): a driver over its limit whose larger size
+is put back gets a buffer in the same pass, which then routes behind the
+trunk's spacing obstructions and is followed by the stage's antenna rounds.
+
+::
+
+   eco: spare_grid14_flop1 put back as sg13g2_sdfrbpq_1
+   eco: pass test, 1 cells sized, 1 of them put back
+   eco: slew at spare_grid14_flop1 (sg13g2_sdfrbpq_1): no larger size, eco_buffer31501 (sg13g2_buf_8) takes its 1 loads
+   eco: pass test, 1 new, resized or moved cells, 2 nets unrouted
+
+(The message's reason reads "larger size put back" on main.) The route and
+the sign-off of this step have not run.

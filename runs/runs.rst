@@ -618,3 +618,14 @@ stood before their first commit (c440b7a).
      - not checked by DRC or LVS
      - n/a
      - r49_spare_cells_full_run.rst
+   * - T52
+     - main's route sizing pass on R49's routed database
+     - 40
+     - route stage sizing pass only (trial): the put-back spare flop buffered
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - r49_spare_cells_full_run.rst
