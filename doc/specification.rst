@@ -466,7 +466,11 @@ its region, and the tree builder adds a leaf tree below each tap (clusters of
 8, a buffer at most every 100 um). Nodes and taps that have no sink below them
 are left out. The three upper levels use sg13g2_buf_16 and the lower ones
 sg13g2_buf_8. A node that falls inside a macro keep-out moves to the nearest
-free edge of it.
+free edge of it, except a tap, which stands at the middle of its sinks, so
+that its leaf tree does not cross a bank row. In run R49 a tap at the free
+edge stood across lane 1's Q bank from its only register, whose clock pin
+saw 154 ps at typical. This rule is on main and was judged at the global
+route only (trial T53), not yet in a full run.
 
 The lag registers of a group spread over its area, about 1 mm by 0.35 mm,
 so the tree below the group's lag gate is deeper than a tap's. The group's

@@ -316,6 +316,22 @@ proc build_node {level c0 c1 r0 r1 input_net name} {
       return
     }
     set entries $::region_sinks($c0,$r0)
+
+    # Put a tap whose region center lies over a macro at the middle of its sinks
+    # At the nearest free edge of the center it can stand across a bank row
+    # from its sinks: in run R49 such a tap drove its only register at 154 ps
+    # at typical, over the 150 ps bar.
+    if {[inside_keepout $x $y] ne ""} {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $entries {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set x [expr {$sum_x / [llength $entries]}]
+      set y [expr {$sum_y / [llength $entries]}]
+      incr ::taps_at_sinks
+    }
     set net [tree_buffer $name $master $x $y $input_net]
     foreach entry $entries {
       [lindex $entry 0] connect $net
@@ -357,7 +373,9 @@ set trunk_net [tree_buffer clk_core_root $::env(CLOCK_HTREE_STRONG_BUFFER) $pin_
 set ::tap_nets {}
 set ::gate_nodes {}
 set ::node_count 0
+set ::taps_at_sinks 0
 build_node 0 0 $columns 0 $rows $trunk_net clk_core_h
+puts "cts: $::taps_at_sinks taps whose region center lies over a macro placed at the middle of their sinks"
 
 # Feed the clock gates of each group from their H-tree node
 # The other clock gates, in the lanes, readout, input, sequencer and bridge,

@@ -242,3 +242,22 @@ trunk's spacing obstructions and is followed by the stage's antenna rounds.
 
 (The message's reason reads "larger size put back" on main.) The route and
 the sign-off of this step have not run.
+
+T53 (R49's placement through the global route, with taps at the middle of
+their sinks where the region center lies over a macro):
+
+::
+
+   cts: 14 taps whose region center lies over a macro placed at the middle of their sinks
+   cts: H-tree of 6 levels, 57 trunk buffers, 39 taps, 1261 sinks, 4 lane taps with 773 sinks, 14 clock gates moved, 5 groups of them fed from level 1
+   worst slack max 0.10
+   grt: 57 leaf trees, latest register arrival 2.742 to 2.883 ns after the balance, registers 2.700 to 2.883 ns
+   worst slack max 0.20
+   worst slack min 0.15
+
+The tap ``clk_core_hwsenwn`` stands at (862, 767) um beside its register
+``u_lane1.store_sum_q[16]``, where R49 had it at (763, 597) um across the
+bank. Against R49 at the global route the registers spread over 0.183 ns
+instead of 0.195 ns and arrive 0.08 ns earlier, setup is 0.04 ns lower
+(+0.20 ns) and hold 0.01 ns higher. The trial did not route, so the clock
+pin transitions at typical after routing were not measured.

@@ -629,3 +629,14 @@ stood before their first commit (c440b7a).
      - not routed
      - n/a
      - r49_spare_cells_full_run.rst
+   * - T53
+     - R49's placement with taps at the middle of their sinks over macros
+     - 40
+     - global route (trial)
+     - +0.20 (global route, slow, flow)
+     - 0
+     - +0.15
+     - 0
+     - not routed; registers 2.700 to 2.883 ns after the balance
+     - n/a
+     - r49_spare_cells_full_run.rst

@@ -14,7 +14,7 @@ The picture is the routed block of run R48 (`make picture-routed`, `flow/image.t
 
 - grid and ir: the supply pins of the 611 `dont_touch` spare gates and tie cells are on no net, since `global_connect` leaves `dont_touch` cells alone. Fixed on main: the spare cell script connects them before it sets `dont_touch`, and the placed-design gate now checks the supply pins of macros and `dont_touch` cells (it fails on R49's placement with 1,222 pins and passes on trial T50's). Not yet in a full run.
 - electrical: the spare flop `spare_grid14_flop1` drives its scan chain's wire across lane 1's Q bank, 1.528 ns against the 1 ns slew limit at slow. The route stage's sizing found the larger flop 7.6 um from its place, against its 5 um limit, and put it back. A buffer at the flop's output, routed in the fill step's session on R49's routed database, brought every slew under its limit with setup and hold unchanged (trial T51). On main the route stage's own passes now buffer a driver whose larger size is put back, so the buffer is routed behind the trunk's spacing obstructions and gets the stage's antenna rounds; on R49's routed database this pass picks `spare_grid14_flop1` and buffers it (trial T52, without the route). Not yet in a full run. Open: a splice rule that keeps a spare from driving a long wire (review row SS-1).
-- clocks: `u_lane1.store_sum_q[16]`, the only sink of an H-tree tap that stands across lane 1's Q bank from it, sees 154 ps at its clock pin at typical against 150 ps. Open. A first rule that moved the sinks of small regions to other taps was reviewed before any run and withdrawn (review rows TS-1 to TS-3).
+- clocks: `u_lane1.store_sum_q[16]`, the only sink of an H-tree tap that stands across lane 1's Q bank from it, sees 154 ps at its clock pin at typical against 150 ps. A first rule that moved the sinks of small regions to other taps was reviewed before any run and withdrawn (review rows TS-1 to TS-3). On main a tap whose region center lies over a macro now stands at the middle of its sinks: on R49's placement 14 taps move, the register's tap stands beside it, and the global route gives registers 2.700 to 2.883 ns after the balance (R49: 2.772 to 2.967 ns), setup +0.20 ns and hold +0.15 ns (R49: +0.24 and +0.14 ns), with no overflow (trial T53). This change of clock structure needs its review and a full run.
 
 For release 2.2, run R48 built commit 0722b84 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r48_route_sizing_full_run.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: floorplan, trunk width and layers (0 of 977 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report (skew 0.209 / 0.180 / 0.156 ns at slow / typical / fast against the 0.30 ns bar), scan shift, four-state and EM (worst ratio 0.398). `signoff/pending` is empty. Commit 096e265 puts R48's figures in `runs/signoff.csv`; its flow files equal 0722b84's. In R48's clone, brought to 096e265, with R48's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release -j 8`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; not applicable: frozen, rebuilt, levels and faults (the configuration lists no frozen item, rebuilt view or fault; the block is one level). The release commit e4f45e8 follows 096e265 and changes documents only: this README, the integration notes on R48's figures, the specification's grid sizing table, the run records and the routed picture. In R48's clone brought to e4f45e8, with R48's build folder, every flow stage was again up to date, and the release run gives the same verdict: SIGNOFF PASS, 30 passed, the record check 18 of 18. The commit after e4f45e8 changes this README and the R48 run record only, to name the release commit.
 
@@ -93,7 +93,7 @@ Every figure in the table comes from run R48's sign-off and own checks; the benc
 
 Release 2.2 has no open check. These are open:
 
-- Release 2.3 is not signed off. Of run R49's three faults, the lone register across lane 1's Q bank from its tap (clocks, 154 ps at typical) is open. The spare supply pins (grid and ir) and the spare flop's scan wire (electrical) have fixes on main, the supply connection with its check in the placed-design gate and the route stage's buffer for a driver whose larger size is put back, neither yet in a full run (see Status).
+- Release 2.3 is not signed off. Run R49's three faults have fixes on main, none yet in a full run (see Status): the supply connection of the spare cells with its check in the placed-design gate (grid and ir), the route stage's buffer for a driver whose larger size is put back (electrical), and taps at the middle of their sinks where the region center lies over a macro (clocks; judged at the global route in trial T53, its review still to come). A splice rule that keeps a spare flop from driving a long wire is open (review SS-1).
 - Release 2.2's own margin: setup at slow in func is +0.030 ns there, resting on the route stage's sizing passes (lane 0's window enable, -0.390 ns after R48's first route session). Run R49 removes the cause (+0.045 ns after its first route session, +0.133 ns at sign-off).
 - A lane's read grant gate stays in the readout fence, since all its loads are there, so three or four of its input nets per lane cross the bank rows (review RF-2). The floorplan check's fault case takes away a unit cluster only (review SP-9).
 - The south half of the H-tree is still the regular grid (review CR-1), and a lane tree of lane 1 or 3 may go round its bank column (review LT-2). The moved lane cells are counted only before legalization (review LT-7). The leaf pass pads with a nominal buffer delay that reads longer at slow (review LB-3), and the SRAM clock pins arrive earlier after the tree stage for a cause not checked (review TR-8).
