@@ -1,10 +1,8 @@
 # Repair after the clock tree
 
-# Clock the SRAMs ahead of the registers
-# An early SRAM clock adds to the SRAM read path, which binds, and to the hold
-# margin of the SRAM inputs. It takes from the SRAM input setup, which has
-# about 5 ns to spare. Each SRAM clock pin moves SRAM_CLOCK_LEAD buffer levels
-# up the tree.
+# Move the SRAM clock pins up the tree
+# Each pin moves SRAM_CLOCK_LEAD buffer levels up. The block sets it to 0, so
+# the pins stay where the tree builder balanced them.
 set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {

@@ -9,6 +9,7 @@ module corr_readout #(
 
   input  logic        start,
   input  logic [1:0]  start_slot,
+  output logic        issued,
   output logic        done,
   output logic [1:0]  done_slot,
 
@@ -149,12 +150,17 @@ module corr_readout #(
   end
 
   // Report the slot read
+  // issued frees the readout for the next slot as soon as the last read has
+  // gone out, while its data is still on the way. done frees the slot itself
+  // once that data is held in a line.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      issued    <= 1'b0;
       done      <= 1'b0;
       done_slot <= 2'd0;
     end else begin
-      done <= capture && (capture_addr[5:0] == LAST_LAG);
+      issued <= issue && (read_lag == LAST_LAG);
+      done   <= capture && (capture_addr[5:0] == LAST_LAG);
       if (capture) begin
         done_slot <= capture_addr[7:6];
       end

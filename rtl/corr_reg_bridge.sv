@@ -3,6 +3,7 @@
 module corr_reg_bridge (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        rst_reg_pin_n,
   input  logic        rst_core_pin_n,
   input  logic        test_mode,
   input  logic        scan_en,
@@ -41,74 +42,101 @@ module corr_reg_bridge (
   host_state_t host_state;
   core_state_t core_state;
 
+  logic        core_reset_copy_n;
   logic        core_alive;
-  logic        ack_reset_n;
   logic        ack_seen;
+  logic        ack_live;
   logic        launch;
+  logic        rearm;
   logic        request;
   logic        core_request;
   logic        core_ack;
+  logic        held_id;
   logic        held_we;
   logic [7:0]  held_addr;
   logic [31:0] held_wdata;
   logic [31:0] held_rdata;
   logic        rdata_clk;
+  logic        record_reset_n;
+  logic        done_valid;
+  logic        done_id;
+  logic        repeat_access;
 
   // Follow the core reset in clk_reg
+  // The copy resets only the live acknowledge synchronizer. Every other
+  // decision reads it through a second synchronizer, so that its
+  // asynchronous assertion reaches one flop at a time.
   corr_reset_sync u_core_reset_copy (
     .clk       (clk_reg),
     .rst_in_n  (rst_core_pin_n),
     .test_mode (test_mode),
-    .rst_out_n (core_alive)
+    .rst_out_n (core_reset_copy_n)
   );
 
-  // Synchronize the acknowledge
-  // Both resets force the synchronizer to 1, so a request is raised only
-  // once the core's acknowledge has really been seen low.
-  assign ack_reset_n = rst_reg_n && core_alive;
+  corr_sync u_core_alive_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (core_reset_copy_n),
+    .q     (core_alive)
+  );
 
+  // Synchronize the acknowledge twice
+  // ack_seen starts at 1 after a register reset, so that a request is
+  // raised only once the core's acknowledge has really been seen low.
+  // ack_live is cleared by the core reset itself, so that reg_ack cannot
+  // rise once the core reset has asserted.
   corr_sync #(
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
     .clk   (clk_reg),
-    .rst_n (ack_reset_n),
+    .rst_n (rst_reg_n),
     .d     (core_ack),
     .q     (ack_seen)
   );
 
+  corr_sync u_ack_live_sync (
+    .clk   (clk_reg),
+    .rst_n (core_reset_copy_n),
+    .d     (core_ack),
+    .q     (ack_live)
+  );
+
   // Run the host handshake
   assign launch = (host_state == HOST_IDLE) && reg_req && core_alive && !ack_seen;
+  assign rearm  = (host_state == HOST_WITHDRAW) && core_alive && !ack_seen;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       host_state <= HOST_IDLE;
       request    <= 1'b0;
-      reg_ack    <= 1'b0;
+      held_id    <= 1'b0;
       reg_rdata  <= 32'd0;
     end else begin
       case (host_state)
         HOST_IDLE: begin
           if (launch) begin
             request    <= 1'b1;
+            held_id    <= !held_id;
             host_state <= HOST_REQUEST;
           end
         end
 
-        // Withdraw a request that a core reset may have undone
+        // Withdraw a request that a core reset may have cut short
         HOST_REQUEST: begin
-          if (!core_alive) begin
+          if (reg_ack) begin
             request    <= 1'b0;
+            host_state <= HOST_RESPOND;
+          end else if (!core_alive) begin
+            request    <= 1'b0;
+            reg_rdata  <= 32'd0;
             host_state <= HOST_WITHDRAW;
           end else if (ack_seen) begin
-            request    <= 1'b0;
-            reg_ack    <= 1'b1;
             reg_rdata  <= held_rdata;
-            host_state <= HOST_RESPOND;
           end
         end
 
         HOST_WITHDRAW: begin
-          if (core_alive && !ack_seen) begin
+          if (rearm) begin
             request    <= 1'b1;
             host_state <= HOST_REQUEST;
           end
@@ -116,7 +144,6 @@ module corr_reg_bridge (
 
         HOST_RESPOND: begin
           if (!reg_req) begin
-            reg_ack    <= 1'b0;
             reg_rdata  <= 32'd0;
             host_state <= HOST_IDLE;
           end
@@ -130,11 +157,25 @@ module corr_reg_bridge (
     end
   end
 
+  // Raise the acknowledge
+  // This is the only flop that reads ack_live. The state follows it one edge
+  // later, so a core reset at this edge cannot split the decision.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      reg_ack <= 1'b0;
+    end else if (host_state == HOST_REQUEST) begin
+      reg_ack <= reg_ack || (ack_seen && ack_live && core_alive);
+    end else if ((host_state == HOST_RESPOND) && !reg_req) begin
+      reg_ack <= 1'b0;
+    end
+  end
+
   // Hold the access for the core
   // These flops have no reset, so that a register reset cannot change an
-  // access that the core has already taken.
+  // access that the core has already taken. A request raised again after a
+  // withdraw takes the access from the pins once more.
   always_ff @(posedge clk_reg) begin
-    if (launch) begin
+    if (launch || rearm) begin
       held_we    <= reg_we;
       held_addr  <= reg_addr;
       held_wdata <= reg_wdata;
@@ -153,6 +194,29 @@ module corr_reg_bridge (
     .q     (core_request)
   );
 
+  // Record the last access performed
+  // Only a register reset clears the record. It outlives a core reset, so
+  // that a request raised again after the reset is acknowledged without
+  // being performed a second time.
+  corr_reset_sync u_reg_reset_copy (
+    .clk       (clk_core),
+    .rst_in_n  (rst_reg_pin_n),
+    .test_mode (test_mode),
+    .rst_out_n (record_reset_n)
+  );
+
+  assign repeat_access = done_valid && (done_id == held_id);
+
+  always_ff @(posedge clk_core or negedge record_reset_n) begin
+    if (!record_reset_n) begin
+      done_valid <= 1'b0;
+      done_id    <= 1'b0;
+    end else if ((core_state == CORE_BUSY) && access_done) begin
+      done_valid <= 1'b1;
+      done_id    <= held_id;
+    end
+  end
+
   // Perform each request once in the core
   // An access whose request was withdrawn by a register reset completes
   // without an acknowledge.
@@ -165,7 +229,10 @@ module corr_reg_bridge (
       access_valid <= 1'b0;
       case (core_state)
         CORE_IDLE: begin
-          if (core_request) begin
+          if (core_request && repeat_access) begin
+            core_ack   <= 1'b1;
+            core_state <= CORE_ACK;
+          end else if (core_request) begin
             access_valid <= 1'b1;
             core_state   <= CORE_BUSY;
           end

@@ -46,6 +46,7 @@ module corr_sequencer #(
   input  logic [1:0]  slot_done_id,
   output logic        readout_start,
   output logic [1:0]  readout_slot,
+  input  logic        readout_issued,
   input  logic        readout_done,
   input  logic [1:0]  readout_done_slot,
 
@@ -492,7 +493,7 @@ module corr_sequencer #(
 
       if (start_now) begin
         readout_busy <= 1'b1;
-      end else if (readout_done) begin
+      end else if (readout_issued) begin
         readout_busy <= 1'b0;
       end
 

@@ -103,6 +103,7 @@ module hoodoo_corr #(
 
   logic        readout_start;
   logic [1:0]  readout_slot;
+  logic        readout_issued;
   logic        readout_done;
   logic [1:0]  readout_done_slot;
   logic        res_fire;
@@ -143,6 +144,7 @@ module hoodoo_corr #(
   corr_reg_bridge u_bridge (
     .clk_reg        (clk_reg),
     .rst_reg_n      (reg_rst_n),
+    .rst_reg_pin_n  (rst_reg_n),
     .rst_core_pin_n (rst_core_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -261,6 +263,7 @@ module hoodoo_corr #(
     .slot_done_id      (slot_done_id[0]),
     .readout_start     (readout_start),
     .readout_slot      (readout_slot),
+    .readout_issued    (readout_issued),
     .readout_done      (readout_done),
     .readout_done_slot (readout_done_slot),
     .sample_issued     (sample_issued),
@@ -417,6 +420,7 @@ module hoodoo_corr #(
     .rd_addr    (rd_addr),
     .rd_data_i  (rd_data_i),
     .rd_data_q  (rd_data_q),
+    .issued     (readout_issued),
     .done       (readout_done),
     .done_slot  (readout_done_slot),
     .res_valid  (res_valid),

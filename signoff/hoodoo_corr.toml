@@ -83,7 +83,7 @@ reason = "the flow puts one lockup latch (sg13g2_dllrq_1, reset tied high) where
 [[coverage.exclude]]
 module = "corr_reg_bridge"
 text = ["default: begin"]
-reason = "core_state has three named states in two bits, is reset asynchronously and is only ever assigned a named state, so the fourth code never occurs"
+reason = "the pattern matches the default arms of both state machines: host_state names all four codes of its two bits, so its default arm is never reached, and core_state has three named states in two bits, is reset asynchronously and is only ever assigned a named state, so the fourth code never occurs"
 
 [[coverage.exclude]]
 module = "corr_sequencer"
