@@ -76,6 +76,18 @@ SS-1 to SS-5 and FE-1 to FE-8. The tree rule and the repair in the fill
 step were withdrawn, and the splice rule was kept back; only the supply
 connection and its check went onto main.
 
+The rule that stands a tap at the middle of its sinks when its region
+center lies inside a macro keep-out was reviewed before its full run, from
+the requirements, the specification, the tree script and the records of run
+R49 and trial T53. The review did not run the flow. It found the rule
+deterministic, since the middle is an integer mean that does not depend on
+the order of the sinks, and the trunk rule's layers, width and spacing
+unchanged. Its rows are TP-1 to TP-6. TP-1, TP-3 and TP-4 were answered
+before run R50 by a change of the rule: such a tap now stands on the register
+of its region nearest to the mean of the region's registers, spare flops and
+SRAM clock pins left out, and the tree stage prints each one with its
+farthest sink. TP-2 stays open until R50's trunk route and clock checks.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 30 25
@@ -833,3 +845,93 @@ connection and its check went onto main.
      - Withdrawn with FE-1. Its run on R49's database (trial T51) is recorded as
        evidence for the fallback.
      - Run R49 record
+   * - TP-1
+     - The middle of the sinks can itself lie in a keep-out, and the tap then
+       moves to the free edge nearest that point, wherever the sinks are. The
+       rule tests neither the point nor the path to the sinks against the
+       macros, as row TS-3 asked of a new rule. In the fourth row of regions,
+       the region just west of the center line holds lane 0's registers
+       north of their band in the center channel and lane 1's registers in
+       the strip above lane 1's Q bank, west of the corridor. With one of
+       each, the middle falls in the Q bank's keep-out and moves to its north
+       edge inside the corridor, and legalization can only take the tap west,
+       since the readout fence stands north. The channel register is then
+       about 240 um from its tap round the bank corner, and with three
+       channel registers the tap goes into the center channel and the strip
+       register is as far. R49's fault was about 260 um of such wire (154 ps
+       at typical against 150 ps). The tree log counts the moved taps but
+       names none, so trial T53 cannot show that no such case occurred.
+     - Major
+     - The tap stands on a register of its region, so it never lies in a
+       keep-out and is never moved to a free edge. Registers on both sides
+       of a bank still leave one side far from the tap, and the tree stage
+       now prints each moved tap with its farthest sink.
+     - ``flow/clock_tree.tcl``. The tree log and the clocks check at typical
+       of run R50.
+   * - TP-2
+     - A moved tap can stand across a bank row from its parent node, so the
+       trunk crosses the bank where the leaf wire did. In trial T53
+       ``clk_core_hwsenwn`` stands north of lane 1's Q bank, while its parent
+       ``clk_core_hwsenw`` stands in lane 1's channel, on the boundary between
+       the third and fourth rows of regions. A trunk net runs on Metal4 and
+       Metal5 only, and over a bank only Metal4 runs north-south, in the gaps
+       between the bank's supply pins if at all. The net must take such a gap
+       at the trunk's width and spacing or go round the bank through the
+       center channel or the west strip, about 940 um instead of 280 um.
+       Placement parasitics miss the detour, and a trunk detour set run R44's
+       routed skew at 0.332 ns (row LB-5).
+     - Moderate
+     - Open
+     - The trunk route, the trunk and trunk spacing checks and the clock
+       report of run R50.
+   * - TP-3
+     - Spare flops weigh in the middle like working registers, also those
+       hung on the region from a region without sinks, and the choice of
+       region for such a spare still measures to the region center (row
+       TS-5), which is no longer where a moved tap stands. A region with one
+       register and a spare pair hung on it from a region a pitch away puts
+       its tap two thirds of the way to the pair, about 200 um from the
+       register. The spare flops' clock pins are in the same slew check.
+     - Moderate
+     - Spare flops and SRAM clock pins are left out of the mean. The choice
+       of region for a lone spare still measures to the region center.
+     - ``flow/clock_tree.tcl``. The clocks check at typical of run R50.
+   * - TP-4
+     - The specification says that the tap stands at the middle of its sinks
+       so that its leaf tree crosses no bank row. It does not say that spare
+       flops count in the middle or that a middle inside a keep-out moves
+       again to a free edge, and the claim on bank rows holds only for sinks
+       on one side (TP-1). The commit and the tree log say "over a macro"
+       where the test is the keep-out, which adds the halo and 2 um. The text
+       gives R49's 154 ps without the sign-off bar of 150 ps at typical that
+       the rule must meet, and it carries status (on main, judged at the
+       global route only), which belongs in the README and the run records.
+     - Minor
+     - The specification states the rule as it now stands, with the 150 ps
+       limit and the tree log, and leaves the status to the README and the
+       run records. The log and the comment speak of the keep-out.
+     - Specification, Clock distribution
+   * - TP-5
+     - The tap is created at the raw middle, off the row grid, and in a
+       region with one register right on top of it. The middle can fall in
+       the corridor under the readout fence or in a blocked gap, and a spare
+       hung from a region further north could draw it into the fence.
+     - Minor
+     - Detailed placement in the tree stage legalizes the tap with the rest,
+       after the tree builder has built the leaf tree from the raw point. A
+       middle clear of the keep-outs lies over rows except in the corridor
+       and the blocked gaps, and from there the tap goes to the nearest free
+       sites, never inside the fence, which takes only its members. The
+       sinks of a region under the rule all lie below the fence. In trial
+       T53 the lone register's tap stands beside it.
+     - Trial T53, tree stage
+   * - TP-6
+     - The moved taps end the equal path lengths of the H-tree, since the
+       wire from a level-5 node to its tap now runs anywhere in the region,
+       up to a region pitch beyond the half pitch to its center.
+     - Minor
+     - The balance passes measure the latest register arrival of every leaf
+       tree, on placement and on global-route parasitics, and pad the early
+       ones, so they rest on no equal lengths. In trial T53 the registers
+       spread over 0.183 ns after the balance, against 0.195 ns in R49.
+     - Trial T53. The clock report of the full run (0.30 ns at slow).

@@ -72,6 +72,9 @@ The switch must keep to these three rules:
 
 1. Over every code period it delivers samples at exactly the chip rate, one
    sample every two cycles, that is one beat per 8 cycles on average.
+   Rule 1 binds only while the block holds an alignment, from the flag that
+   aligns it until ``RUN`` is cleared or the input overflows. At other times
+   the switch may deliver fewer beats, or none.
 2. In any t consecutive cycles it delivers at most 4 + floor(t/8) beats, so a
    burst of 4 beats can follow a gap.
 3. In the 32 cycles either side of a ``period_start``, it forwards beats at
@@ -112,6 +115,8 @@ per beat and dropped beats included. It starts at 0 when ``RUN`` is set.
   flags are then expected at A'' + N, A'' + 2N and so on.
 * After an input overflow, the next flag aligns the block in the same way as
   the first flag after a start, without a check of its count.
+* A sample issued at the capture edge of a flag, or of a beat that overflows,
+  is used before the realignment or overflow.
 
 N = 64 x (CODE_LEN + 1) is the code length in chips, and R = REPEAT + 1 is the
 number of code periods in a block.
@@ -130,8 +135,8 @@ alignment covers the samples jNR + l to jNR + NR - 1 + l at lag l.
 
 Blocks are numbered b = 0, 1, 2 from the core reset on, across every stop
 and realignment, dropped and abandoned blocks included. Each start and each
-realignment begins a new block with the next number. Block b uses slot b mod
-4.
+realignment begins a new block with the next number. A start or realignment
+whose chip 0 is never used takes no number. Block b uses slot b mod 4.
 
 For block b, the j-th of its alignment, lag l and transmitter t, the result
 is::
@@ -148,7 +153,9 @@ Which blocks give results
 -------------------------
 
 A block gives its 4 x ``LAGS`` results once its final sample, jNR + NR +
-``LAGS`` - 2, has been used. These blocks give no result:
+``LAGS`` - 2, has been used. Its first result is on offer no later than 32
+``clk_core`` cycles after its final sample is used or after the transfer of
+the result before it, whichever is later. These blocks give no result:
 
 * A block that begins while its slot is not free. The block is dropped,
   ``STATUS.OVERRUN`` is set and ``OVERRUN_COUNT`` is incremented. Its samples
@@ -170,9 +177,9 @@ The readout holds at most 9 results that it has read but not transferred
 (the result on offer and two lags of four), and it reads a lag as soon as
 there is room for it. A slot is therefore never free while more than 9
 results up to its last one remain to be transferred, counting the results of
-any block output before it. Once ``res_ready`` has been low for 16
-``clk_core`` cycles, a slot is free exactly when at most 9 such results
-remain.
+any block output before it. Once ``res_ready`` has been low in each of the
+last 16 ``clk_core`` cycles, the current one included, a slot is free exactly
+when at most 9 such results remain.
 
 Order
 -----
@@ -217,7 +224,9 @@ The register port uses a four-phase request and acknowledge handshake on
 
 The time from request to acknowledge is not fixed. It covers both crossings
 and, for an access to ``CODE_DATA`` while the correlation runs, a wait of up
-to 16 ``clk_core`` cycles for a free cycle of the code memory. The first
+to 16 ``clk_core`` cycles for a free cycle of the code memory. Outside a core
+reset, ``reg_ack`` rises by the eighth rising ``clk_reg`` edge after
+``reg_req`` rises, and by the tenth for ``CODE_DATA`` and the bank window. The first
 acknowledge after a core reset has a minimum delay, given under Resets.
 Because a request waits for the previous acknowledge to fall, the block
 performs one access at a time, in the order of the requests.
@@ -323,6 +332,11 @@ Counter, read and increment in the same     The read returns the count before or
 cycle                                       order is free.
 Counters, ``RUN`` 0 to 1 and an increment   The counter is cleared and that increment is lost.
 in the same cycle
+``STATUS`` read and an event that changes   The read shows the state before or after the event.
+it                                          ``ALIGN_ERROR`` is set one ``clk_core`` cycle after ``ALIGNED``
+                                            and the slot busy bits show its realignment, so a read in that
+                                            cycle can show the realignment, and the new chip 0, without
+                                            ``ALIGN_ERROR``.
 ``CONTROL.RUN`` and the flag in the cycle   The flag is ignored.
 in which the core sees ``RUN`` become 1
 Two register accesses                       Never meet. The handshake allows one at a time.
@@ -355,10 +369,13 @@ Reset                  Behaviour
 
 A register access in progress behaves as follows:
 
-* Core reset. The access is not acknowledged while the core is in reset. The
-  bridge withdraws its request and issues it again once the core has left
-  reset, so the access is performed exactly once, after the reset, and then
-  acknowledged.
+* Core reset. No acknowledge rises while the core is in reset, and the
+  access is performed exactly once. An access that the core had performed
+  when the reset asserted falls before the reset: it is not performed again,
+  a register that it wrote is cleared by the reset, and it is acknowledged
+  after the reset, a read with the value it read. Any other access is
+  withdrawn and issued again, with the address and data on the pins, once
+  the core has left reset, and it is then performed and acknowledged.
 * Register reset. An access whose request the core had already captured
   completes in the core with its own address and data, and it is not
   acknowledged. After the reset, the bridge raises a new request only after
@@ -375,7 +392,7 @@ bridge takes these steps:
 Edge  Step
 ====  ========================================================================
 2     The bridge's copy of the core reset is released
-4     The acknowledge synchronizer shows the core's acknowledge low
+4     The copy has passed the bridge's synchronizer
 5     The bridge raises its request to the core
 6     The core's acknowledge enters the acknowledge synchronizer, if the core
       raised it within one ``clk_reg`` period of the request
@@ -387,7 +404,9 @@ the core has left reset. The core performs the access at the fourth rising
 ``clk_core`` edge after the request at the earliest. For a register outside
 the two memory windows it raises its acknowledge one edge later, within one
 ``clk_reg`` period of the request, so an access to such a register that is
-already waiting is acknowledged at exactly the eighth edge. A longer access
+already waiting is acknowledged at exactly the eighth edge. So is an access
+that the core performed before the reset, which it acknowledges at the third
+edge without performing it again. A longer access
 in the core moves the acknowledge to a later edge. While ``test_mode``
 is 1, the bridge takes the core reset straight from its pin, every step comes
 two edges sooner, and ``reg_ack`` rises at the sixth edge at the earliest

@@ -242,10 +242,12 @@ Readout
 The readout drains finished slots in the order in which they finished, lag
 by lag. It reads one word address in all four lanes at once, in a cycle in
 which port A is free, and passes the words through a credit-counted
-output FIFO, so it reads only what the FIFO can take. The slot is freed when
-its last word has been read, which can be before the last results have left
-the output FIFO. While ``res_ready`` is held high, the readout delivers one
-result per cycle.
+output FIFO, so it reads only what the FIFO can take. It starts the next
+finished slot in the cycle after it has issued the last read of the current
+one, while that read's data is still on its way. The slot is freed when its
+last word has been read, which can be before the last results have left the
+output FIFO. While ``res_ready`` is held high, the readout delivers one
+result per cycle, across a change of slot too.
 
 
 Input and alignment
@@ -425,12 +427,25 @@ are 1 by case analysis.
 
 The only crossings between the two clock domains are these:
 
-* the bridge's request and acknowledge levels, through two-flop
-  synchronizers,
-* the address, write data and read data, which each side holds stable while
-  its level is high,
+* the bridge's request level, through a two-flop synchronizer, and its
+  acknowledge level, through two of them,
+* the address, write data, access number and read data, which each side
+  holds stable while its level is high,
 * the two reset synchronizers,
-* a copy of the core reset synchronized into ``clk_reg``.
+* a copy of the register reset in ``clk_core``, which clears only the
+  bridge's record of the last access performed,
+* a copy of the core reset in ``clk_reg``, which resets one acknowledge
+  synchronizer and passes through a further two-flop synchronizer before any
+  other decision reads it.
+
+The bridge gives each access a one-bit number that alternates, and the core
+keeps the number of the last access it performed. A core reset leaves that
+record alone, so a request raised again after the reset with the same number
+is acknowledged without being performed a second time. The acknowledge
+synchronizer that the core reset clears feeds only ``reg_ack``, and the
+bridge's state follows ``reg_ack`` one edge later. A core reset at any edge
+therefore either lets an acknowledge rise before it or holds it back until
+the core has left reset, and it never splits a decision between flops.
 
 Every crossing path is bounded to 7.2 ns.
 
@@ -466,11 +481,12 @@ its region, and the tree builder adds a leaf tree below each tap (clusters of
 8, a buffer at most every 100 um). Nodes and taps that have no sink below them
 are left out. The three upper levels use sg13g2_buf_16 and the lower ones
 sg13g2_buf_8. A node that falls inside a macro keep-out moves to the nearest
-free edge of it, except a tap, which stands at the middle of its sinks, so
-that its leaf tree does not cross a bank row. In run R49 a tap at the free
-edge stood across lane 1's Q bank from its only register, whose clock pin
-saw 154 ps at typical. This rule is on main and was judged at the global
-route only (trial T53), not yet in a full run.
+free edge of it. A tap in a keep-out stands instead on the register of its
+region that lies nearest to the mean position of the region's registers
+(spare flops and SRAM clock pins left out), because at the free edge it can
+stand across a bank row from its sinks, and the clock pin slew at typical
+must stay within 150 ps. The tree stage prints each such tap with its
+farthest sink.
 
 The lag registers of a group spread over its area, about 1 mm by 0.35 mm,
 so the tree below the group's lag gate is deeper than a tap's. The group's

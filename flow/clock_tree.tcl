@@ -317,19 +317,50 @@ proc build_node {level c0 c1 r0 r1 input_net name} {
     }
     set entries $::region_sinks($c0,$r0)
 
-    # Put a tap whose region center lies over a macro at the middle of its sinks
+    # Put a tap whose region center lies in a macro keep-out on its middle sink
     # At the nearest free edge of the center it can stand across a bank row
     # from its sinks: in run R49 such a tap drove its only register at 154 ps
-    # at typical, over the 150 ps bar.
+    # at typical, over the 150 ps limit. The tap takes the place of the
+    # register nearest to the mean of the region's registers, which lies on
+    # the rows, and spare flops and SRAM clock pins do not pull it.
     if {[inside_keepout $x $y] ne ""} {
+      set working {}
+      foreach entry $entries {
+        set inst [[lindex $entry 0] getInst]
+        if {![string match spare_* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+          lappend working $entry
+        }
+      }
+      if {$working eq {}} {
+        set working $entries
+      }
       set sum_x 0
       set sum_y 0
-      foreach entry $entries {
+      foreach entry $working {
         incr sum_x [lindex $entry 1]
         incr sum_y [lindex $entry 2]
       }
-      set x [expr {$sum_x / [llength $entries]}]
-      set y [expr {$sum_y / [llength $entries]}]
+      set mean_x [expr {$sum_x / [llength $working]}]
+      set mean_y [expr {$sum_y / [llength $working]}]
+      set best ""
+      foreach entry $working {
+        set distance [expr {abs([lindex $entry 1] - $mean_x) + abs([lindex $entry 2] - $mean_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set x [lindex $entry 1]
+          set y [lindex $entry 2]
+        }
+      }
+      set reach 0
+      foreach entry $entries {
+        set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+        if {$distance > $reach} {
+          set reach $distance
+        }
+      }
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
+      puts [format "cts: tap %s on its middle sink at (%.1f, %.1f) um, %d sinks, farthest %.1f um" $name \
+        [expr {double($x) / $units}] [expr {double($y) / $units}] [llength $entries] [expr {double($reach) / $units}]]
       incr ::taps_at_sinks
     }
     set net [tree_buffer $name $master $x $y $input_net]
@@ -375,7 +406,7 @@ set ::gate_nodes {}
 set ::node_count 0
 set ::taps_at_sinks 0
 build_node 0 0 $columns 0 $rows $trunk_net clk_core_h
-puts "cts: $::taps_at_sinks taps whose region center lies over a macro placed at the middle of their sinks"
+puts "cts: $::taps_at_sinks taps whose region center lies in a macro keep-out placed on their middle sink"
 
 # Feed the clock gates of each group from their H-tree node
 # The other clock gates, in the lanes, readout, input, sequencer and bridge,

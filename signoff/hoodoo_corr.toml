@@ -48,7 +48,7 @@ max_fanout = 8
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two flops in each clock that they reset (u_core_reset, u_bridge.u_core_reset_copy, u_reg_reset)"
+reason = "both resets are asserted asynchronously and released through two flops in each clock that they reset (u_core_reset and u_bridge.u_reg_reset_copy in clk_core, u_reg_reset and u_bridge.u_core_reset_copy in clk_reg); the clk_reg copy of the core reset also resets u_bridge.u_ack_live_sync, which only reg_ack reads, and reaches the bridge's other decisions only through the two-flop synchronizer u_bridge.u_core_alive_sync"
 
 [[crossing]]
 scheme = "other"
@@ -64,7 +64,7 @@ reason = "four-phase request and acknowledge levels, each into a two-flop synchr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.access_we*", "u_bridge.access_addr*", "u_bridge.access_wdata*", "u_bridge.held_rdata*"]
+from = ["u_bridge.access_we*", "u_bridge.access_addr*", "u_bridge.access_wdata*", "u_bridge.held_id*", "u_bridge.held_rdata*"]
 reason = "the access is loaded with the request and held until the acknowledge, and the read data is loaded with the acknowledge and held until the next access; each side takes them only after the level has passed its synchronizer"
 
 [[inserted]]
