@@ -22,6 +22,7 @@ module corr_reg_bridge (
   output logic        access_we,
   output logic [7:0]  access_addr,
   output logic [31:0] access_wdata,
+  input  logic        access_commit,
   input  logic        access_done,
   input  logic [31:0] access_rdata
 );
@@ -58,8 +59,8 @@ module corr_reg_bridge (
   logic [31:0] held_rdata;
   logic        rdata_clk;
   logic        record_reset_n;
-  logic        done_valid;
-  logic        done_id;
+  logic [1:0]  record;
+  logic [1:0]  record_next;
   logic        repeat_access;
 
   // Follow the core reset in clk_reg
@@ -197,7 +198,10 @@ module corr_reg_bridge (
   // Record the last access performed
   // Only a register reset clears the record. It outlives a core reset, so
   // that a request raised again after the reset is acknowledged without
-  // being performed a second time.
+  // being performed a second time. It is written at the edge at which the
+  // access takes effect, and its code changes one bit at a time (none, then
+  // access number 1, 0, 1 and so on), so that a core reset at that edge
+  // leaves either the old or the new record.
   corr_reset_sync u_reg_reset_copy (
     .clk       (clk_core),
     .rst_in_n  (rst_reg_pin_n),
@@ -205,15 +209,14 @@ module corr_reg_bridge (
     .rst_out_n (record_reset_n)
   );
 
-  assign repeat_access = done_valid && (done_id == held_id);
+  assign record_next   = held_id ? 2'b01 : 2'b11;
+  assign repeat_access = (record == record_next);
 
   always_ff @(posedge clk_core or negedge record_reset_n) begin
     if (!record_reset_n) begin
-      done_valid <= 1'b0;
-      done_id    <= 1'b0;
-    end else if ((core_state == CORE_BUSY) && access_done) begin
-      done_valid <= 1'b1;
-      done_id    <= held_id;
+      record <= 2'b00;
+    end else if ((core_state == CORE_BUSY) && access_commit) begin
+      record <= record_next;
     end
   end
 
@@ -267,7 +270,7 @@ module corr_reg_bridge (
   // Hold the read data for the host
   corr_clock_gate u_clock_gate (
     .clk       (clk_core),
-    .enable    ((core_state == CORE_BUSY) && access_done),
+    .enable    ((core_state == CORE_BUSY) && access_commit),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );

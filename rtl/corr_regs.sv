@@ -10,6 +10,7 @@ module corr_regs #(
   input  logic        access_we,
   input  logic [7:0]  access_addr,
   input  logic [31:0] access_wdata,
+  output logic        access_commit,
   output logic        access_done,
   output logic [31:0] access_rdata,
 
@@ -103,6 +104,22 @@ module corr_regs #(
   assign bank_accept = bank_access && !run && (slot_busy == 4'd0);
   assign window_drop = bank_access && !bank_accept;
 
+  // Flag the edge at which the access takes effect
+  // A register, the code memory word and its address, or a bank word is
+  // written at the edge that raises access_done, so the bridge records the
+  // access and takes its read data at that same edge.
+  assign access_commit = ((state == ACCESS_IDLE) && access_valid && !code_accept && !bank_accept)
+                         || ((state == ACCESS_CODE) && code_done)
+                         || ((state == ACCESS_BANK) && win_done[bank_lane]);
+
+  always_comb begin
+    case (state)
+      ACCESS_CODE: access_rdata = code_we ? 32'd0 : code_rdata;
+      ACCESS_BANK: access_rdata = access_read_bank ? {{8{win_rdata[bank_lane][23]}}, win_rdata[bank_lane]} : 32'd0;
+      default:     access_rdata = access_we ? 32'd0 : read_value;
+    endcase
+  end
+
   // Read the register map
   always_comb begin
     case (access_addr)
@@ -126,7 +143,6 @@ module corr_regs #(
     if (!rst_n) begin
       state            <= ACCESS_IDLE;
       access_done      <= 1'b0;
-      access_rdata     <= 32'd0;
       access_read_bank <= 1'b0;
       run              <= 1'b0;
       code_len         <= 5'd0;
@@ -161,7 +177,6 @@ module corr_regs #(
             end
           end else if (access_valid) begin
             access_done  <= 1'b1;
-            access_rdata <= access_we ? 32'd0 : read_value;
             if (access_we) begin
               case (access_addr)
                 ADDR_CONTROL:   run          <= access_wdata[0];
@@ -183,7 +198,6 @@ module corr_regs #(
             code_req     <= 1'b0;
             code_addr    <= code_addr + 8'd1;
             access_done  <= 1'b1;
-            access_rdata <= code_we ? 32'd0 : code_rdata;
           end
         end
 
@@ -191,7 +205,6 @@ module corr_regs #(
           if (win_done[bank_lane]) begin
             state        <= ACCESS_IDLE;
             access_done  <= 1'b1;
-            access_rdata <= access_read_bank ? {{8{win_rdata[bank_lane][23]}}, win_rdata[bank_lane]} : 32'd0;
           end
         end
 

@@ -43,6 +43,7 @@ module hoodoo_corr #(
   logic        access_we;
   logic [7:0]  access_addr;
   logic [31:0] access_wdata;
+  logic        access_commit;
   logic        access_done;
   logic [31:0] access_rdata;
 
@@ -160,6 +161,7 @@ module hoodoo_corr #(
     .access_we      (access_we),
     .access_addr    (access_addr),
     .access_wdata   (access_wdata),
+    .access_commit  (access_commit),
     .access_done    (access_done),
     .access_rdata   (access_rdata)
   );
@@ -173,6 +175,7 @@ module hoodoo_corr #(
     .access_we     (access_we),
     .access_addr   (access_addr),
     .access_wdata  (access_wdata),
+    .access_commit (access_commit),
     .access_done   (access_done),
     .access_rdata  (access_rdata),
     .run           (run),
