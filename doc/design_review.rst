@@ -862,9 +862,11 @@ farthest sink. TP-2 stays open until R50's trunk route and clock checks.
        at typical against 150 ps). The tree log counts the moved taps but
        names none, so trial T53 cannot show that no such case occurred.
      - Major
-     - The tap stands on a register of its region, so it never lies in a
-       keep-out and is never moved to a free edge. Registers on both sides
-       of a bank still leave one side far from the tap, and the tree stage
+     - The tap stands on a register of its region and is not moved to a
+       free edge again, also where the register lies in the margin of a
+       keep-out between stacked banks (a first build of R50's tree moved
+       such a tap 190 um across lane 2's bank). Registers on both sides of
+       a bank still leave one side far from the tap, and the tree stage
        now prints each moved tap with its farthest sink.
      - ``flow/clock_tree.tcl``. The tree log and the clocks check at typical
        of run R50.

@@ -270,11 +270,13 @@ foreach tap $lane_taps {
 }
 
 # Place a tree buffer and give it an output net
-proc tree_buffer {name master_name x y input_net} {
+proc tree_buffer {name master_name x y input_net {on_sink 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  lassign [clear_of_macros $x $y] x y
+  if {!$on_sink} {
+    lassign [clear_of_macros $x $y] x y
+  }
   $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
@@ -322,8 +324,13 @@ proc build_node {level c0 c1 r0 r1 input_net name} {
     # from its sinks: in run R49 such a tap drove its only register at 154 ps
     # at typical, over the 150 ps limit. The tap takes the place of the
     # register nearest to the mean of the region's registers, which lies on
-    # the rows, and spare flops and SRAM clock pins do not pull it.
+    # the rows, and spare flops and SRAM clock pins do not pull it. It is not
+    # moved out of the keep-outs again: a register in a gap between stacked
+    # banks lies inside their keep-outs, and the nearest free edge can then be
+    # across a bank.
+    set on_sink 0
     if {[inside_keepout $x $y] ne ""} {
+      set on_sink 1
       set working {}
       foreach entry $entries {
         set inst [[lindex $entry 0] getInst]
@@ -363,7 +370,7 @@ proc build_node {level c0 c1 r0 r1 input_net name} {
         [expr {double($x) / $units}] [expr {double($y) / $units}] [llength $entries] [expr {double($reach) / $units}]]
       incr ::taps_at_sinks
     }
-    set net [tree_buffer $name $master $x $y $input_net]
+    set net [tree_buffer $name $master $x $y $input_net $on_sink]
     foreach entry $entries {
       [lindex $entry 0] connect $net
     }
