@@ -187,6 +187,33 @@ foreach pair $pairs {
 }
 puts "scan: [llength $pairs] synchronizers kept whole"
 
+# End each chain on a flop that drives no port
+# scan_out takes the last flop's Q net, so a port register (res_lag[3] in the
+# first build of run R50) cannot end a chain. The nearest flop before it that
+# drives no port and is not a synchronizer stage goes to the end instead.
+for {set band 0} {$band < $chain_count} {incr band} {
+  set last [lindex $chain($band) end]
+  if {![llength [[scan_pin $last Q] getNet] getBTerms]]} {
+    continue
+  }
+  set moved ""
+  for {set index [expr {[llength $chain($band)] - 2}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain($band) $index]
+    if {[string match {*.stage[12]$*} [$inst getName]]} {
+      continue
+    }
+    if {![llength [[[scan_pin $inst Q] getNet] getBTerms]]} {
+      set moved $inst
+      set chain($band) [concat [lreplace $chain($band) $index $index] [list $inst]]
+      break
+    }
+  }
+  if {$moved eq ""} {
+    utl::error FLW 926 "scan: chain $band has no flop without a port to end on"
+  }
+  puts "scan: chain $band ends on [$moved getName] in place of [$last getName], which drives a port"
+}
+
 # Stitch each chain
 set scan_en [scan_net scan_en]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
