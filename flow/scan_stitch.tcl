@@ -193,7 +193,7 @@ puts "scan: [llength $pairs] synchronizers kept whole"
 # drives no port and is not a synchronizer stage goes to the end instead.
 for {set band 0} {$band < $chain_count} {incr band} {
   set last [lindex $chain($band) end]
-  if {![llength [[scan_pin $last Q] getNet] getBTerms]]} {
+  if {![llength [[[scan_pin $last Q] getNet] getBTerms]]} {
     continue
   }
   set moved ""
