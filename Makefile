@@ -121,6 +121,7 @@ worst-endpoints:
 SIGNOFF = signoff run signoff/hoodoo_corr.toml
 ci: grade grade-fault
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci
+	$(MAKE) check-bridge-race check-bridge-race-fault check-lags64
 	$(MAKE) place
 	$(MAKE) check-placed check-floorplan check-floorplan-fault
 	$(SIGNOFF) --early build/flow/results/3_place.odb --out build/signoff/early
@@ -425,4 +426,81 @@ port-figures-fault:
 	  echo "port-figures-fault: the figures failed, but not on the missing fast SPEF"; exit 1; \
 	else \
 	  echo "port-figures-fault: the figures failed on the cut slow SPEF and the missing fast SPEF, as they must"; \
+	fi
+
+# Register bridge and readout checks
+# Each target builds its own bench with Verilator. Set the work folders to
+# keep the builds apart. BRIDGE_RACE_RTL, BRIDGE_RACE_FAULT_RTL and LAGS64_RTL
+# run a check on another copy of the RTL. BRIDGE_RACE_DEFINES takes
+# -DBRIDGE_WITHOUT_COMMIT for a bridge whose record has no access_commit input,
+# and -DBRIDGE_WITHOUT_RECORD for a bridge without the access record.
+BRIDGE_RACE_RTL ?= rtl
+BRIDGE_RACE_DEFINES ?=
+BRIDGE_RACE_WORK ?= build/sim/bridge_race
+BRIDGE_RACE_FAULT_RTL ?= rtl
+BRIDGE_RACE_FAULT ?= build/sim/bridge_race_fault
+LAGS64_RTL ?= rtl
+LAGS64_WORK ?= build/sim/lags64
+VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
+SRAM_MODELS = $(SRAM_DIR)/verilog/$(CODE_MACRO).v $(SRAM_DIR)/verilog/$(BANK_MACRO).v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: check-bridge-race check-bridge-race-fault check-lags64
+
+# Assert the core reset on both sides of the bridge's launch edge, run every
+# mix of the flops that differ, and sweep the reset over a whole handshake,
+# through the cycle after the write
+check-bridge-race:
+	rm -rf $(BRIDGE_RACE_WORK)
+	mkdir -p $(BRIDGE_RACE_WORK)
+	$(VERILATOR_BENCH) $(BRIDGE_RACE_DEFINES) --Mdir $(BRIDGE_RACE_WORK)/obj --top-module bridge_race_tb -o bridge_race \
+	  tests/cells.sv $(addprefix $(BRIDGE_RACE_RTL)/,corr_sync.sv corr_reset_sync.sv corr_clock_gate.sv corr_reg_bridge.sv) \
+	  tests/bridge_race_tb.sv > $(BRIDGE_RACE_WORK)/build.log 2>&1 || { tail -20 $(BRIDGE_RACE_WORK)/build.log; exit 1; }
+	$(BRIDGE_RACE_WORK)/obj/bridge_race | tee $(BRIDGE_RACE_WORK)/check.log
+	@if grep -q '^bridge_race: PASS' $(BRIDGE_RACE_WORK)/check.log; then \
+	  echo "check-bridge-race: PASS"; \
+	else \
+	  echo "check-bridge-race: FAIL, see $(BRIDGE_RACE_WORK)/check.log"; exit 1; \
+	fi
+
+# Show that the bridge check fails when the launch decision reads the copy of
+# the core reset without the second synchronizer
+check-bridge-race-fault:
+	rm -rf $(BRIDGE_RACE_FAULT)
+	mkdir -p $(BRIDGE_RACE_FAULT)
+	cp -r $(BRIDGE_RACE_FAULT_RTL) $(BRIDGE_RACE_FAULT)/rtl
+	patch --batch --forward -p1 -d $(BRIDGE_RACE_FAULT) < tests/cases/bridge_race_fault.patch
+	{ $(MAKE) --no-print-directory check-bridge-race BRIDGE_RACE_RTL=$(BRIDGE_RACE_FAULT)/rtl \
+	    BRIDGE_RACE_WORK=$(BRIDGE_RACE_FAULT)/work 2>&1; \
+	  echo $$? > $(BRIDGE_RACE_FAULT)/status; } | tee $(BRIDGE_RACE_FAULT)/check.log
+	@if [ "$$(cat $(BRIDGE_RACE_FAULT)/status)" = 0 ]; then \
+	  echo "check-bridge-race-fault: the check passed a bridge whose launch reads the reset copy"; exit 1; \
+	elif ! grep -q '^bridge_race: FAIL flop host_state differs after the launch edge' $(BRIDGE_RACE_FAULT)/check.log || \
+	     ! grep -q '^bridge_race: FAIL mix .*the port hangs' $(BRIDGE_RACE_FAULT)/check.log; then \
+	  echo "check-bridge-race-fault: the check failed, but not on the torn launch"; exit 1; \
+	else \
+	  echo "check-bridge-race-fault: the check failed on the torn launch, as it must"; \
+	fi
+
+# Run the sustained test at LAGS = 64, where N x R = 2 x LAGS leaves the
+# readout no idle cycle
+# The bench takes LAGS from the ID register, so it runs unchanged on a copy of
+# the RTL whose default is 64.
+check-lags64:
+	rm -rf $(LAGS64_WORK)
+	mkdir -p $(LAGS64_WORK)
+	cp -r $(LAGS64_RTL) $(LAGS64_WORK)/rtl
+	sed -i 's/^  parameter int LAGS = 40$$/  parameter int LAGS = 64/' $(LAGS64_WORK)/rtl/hoodoo_corr.sv
+	grep -q '^  parameter int LAGS = 64$$' $(LAGS64_WORK)/rtl/hoodoo_corr.sv
+	$(VERILATOR_BENCH) -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(LAGS64_WORK)/obj --top-module hoodoo_corr_tb -o bench \
+	  tests/cells.sv $(SRAM_MODELS) $(LAGS64_WORK)/rtl/*.sv tb/corr_model.sv tb/hoodoo_corr_tb.sv \
+	  > $(LAGS64_WORK)/build.log 2>&1 || { tail -20 $(LAGS64_WORK)/build.log; exit 1; }
+	$(LAGS64_WORK)/obj/bench +test=sustained +seed=9 +period_ns=7.2727 | tee $(LAGS64_WORK)/sustained.log
+	@if ! grep -q 'LAGS 64$$' $(LAGS64_WORK)/sustained.log; then \
+	  echo "check-lags64: the bench did not read LAGS 64 from the ID register"; exit 1; \
+	elif ! grep -q '^BENCH PASS' $(LAGS64_WORK)/sustained.log; then \
+	  echo "check-lags64: the sustained run failed at LAGS 64"; exit 1; \
+	else \
+	  echo "check-lags64: PASS, 200 blocks at N x R = 2 x LAGS without overrun"; \
 	fi

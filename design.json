@@ -64,7 +64,8 @@
       "+test=sizes +seed=6",
       "+test=registers +seed=7",
       "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=sustained +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,8 @@ else
 fi
 
 # Run the project's own checks, each to the end
-for target in check-floorplan check-trunk check-trunk-spacing clock-report check-scan check-xprop check-em; do
+for target in check-floorplan check-trunk check-trunk-spacing clock-report check-scan check-xprop check-em \
+  check-bridge-race check-lags64; do
   echo "signoff: running make $target"
   if make --no-print-directory "$target"; then
     echo "signoff: $target passed"

@@ -14,9 +14,15 @@ module hoodoo_corr_tb;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_DRAIN = 3;
+  localparam int SIDE_EITHER = 0;
+  localparam int SIDE_BEFORE = 1;
+  localparam int SIDE_AFTER = 2;
 
   // Cycles of res_ready low after which the readout has read all it can
   localparam int HOLD_SETTLE = 16;
+
+  // Gaps in the result stream that are reported one by one
+  localparam int RATE_GAPS_SHOWN = 8;
 
   real period_ns = 7.2727;
   real watchdog_ns = 1.5e6;
@@ -60,6 +66,18 @@ module hoodoo_corr_tb;
   initial forever begin @(rst_reg_n); rst_reg_pin_n = rst_reg_n; end
   initial forever begin @(test_mode); test_mode_pin = test_mode; end
 
+  // Relay the register port inputs the same way
+  // Without them the bridge's launch decision was not evaluated again in Verilator after a class task raised
+  // reg_req, so the request left one clk_reg edge late and every access was performed 40 ns later.
+  logic reg_req_pin = 1'b0;
+  logic reg_we_pin = 1'b0;
+  logic [7:0] reg_addr_pin = '0;
+  logic [31:0] reg_wdata_pin = '0;
+  initial forever begin @(reg_req); reg_req_pin = reg_req; end
+  initial forever begin @(reg_we); reg_we_pin = reg_we; end
+  initial forever begin @(reg_addr); reg_addr_pin = reg_addr; end
+  initial forever begin @(reg_wdata); reg_wdata_pin = reg_wdata; end
+
   hoodoo_corr dut (
     .clk_core(clk_core),
     .rst_core_n(rst_core_pin_n),
@@ -69,10 +87,10 @@ module hoodoo_corr_tb;
     .smp_data(smp_data),
     .res_ready(res_ready),
     .period_start(period_start),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_req(reg_req_pin),
+    .reg_we(reg_we_pin),
+    .reg_addr(reg_addr_pin),
+    .reg_wdata(reg_wdata_pin),
     .scan_en(scan_en),
     .test_mode(test_mode_pin),
     .scan_in(scan_in),
@@ -131,11 +149,23 @@ module hoodoo_corr_tb;
   bit stalled = 1'b0;
   bit [57:0] stalled_word = '0;
   int stalled_resets = 0;
+  longint core_cycles = 0;
+  longint sampled_cycle = 0;
+
+  // Result rate while res_ready is held high
+  longint rate_words = 0;
+  bit rate_started = 1'b0;
+  longint last_transfer_cycle = 0;
+  int slot_changes_checked = 0;
+  int rate_gaps = 0;
 
   // Register port and resets
   realtime access_time = 0;
   realtime ack_time = 0;
   int handshake_edges = 0;
+  longint reg_edges = 0;
+  longint core_release_edge = 0;
+  int release_ack_edges = 0;
   realtime core_release_time = 0;
   real core_release_wait_ns = 0.0;
   bit core_release_open = 1'b0;
@@ -300,14 +330,37 @@ module hoodoo_corr_tb;
       end
     endfunction
 
-    function automatic void take_word(bit [57:0] word);
+    function automatic void take_word(bit [57:0] word, longint cycle);
       received_t entry;
+      check_rate(word, cycle);
       entry.word = word;
       entry.at = $realtime;
       received.push_back(entry);
       words_received++;
       model.word_transferred(int'(word[57:56]));
       match_results();
+      last_transfer_cycle = cycle;
+    endfunction
+
+    // Expect the next words to leave in consecutive cycles
+    function automatic void expect_rate(longint words);
+      rate_words = words;
+      rate_started = 1'b0;
+    endfunction
+
+    function automatic void check_rate(bit [57:0] word, longint cycle);
+      if (rate_words == 0) return;
+      rate_words--;
+      if (rate_started) begin
+        if (word[53:48] == 0 && word[55:54] == 0) slot_changes_checked++;
+        if (cycle != last_transfer_cycle + 1) begin
+          rate_gaps++;
+          if (rate_gaps <= RATE_GAPS_SHOWN)
+            fail($sformatf("%0d cycles without a result before %s, with res_ready high",
+                           cycle - last_transfer_cycle - 1, describe_word(word)));
+        end
+      end
+      rate_started = 1'b1;
     endfunction
 
     // Pulse the resets
@@ -361,6 +414,8 @@ module hoodoo_corr_tb;
 
     task automatic finish_bench();
       error_count += model.errors;
+      if (rate_gaps > RATE_GAPS_SHOWN)
+        fail($sformatf("%0d more gaps in the result stream", rate_gaps - RATE_GAPS_SHOWN));
       if (core_releases_timed > 0)
         progress($sformatf("first reg_ack after %0d core reset releases: %0.3f ns or more beyond the bridge's minimum",
                            core_releases_timed, least_release_margin_ns));
@@ -768,16 +823,32 @@ module hoodoo_corr_tb;
       check_idle_status({"run after the ", name});
     endtask
 
-    // Assert the core reset a given number of clk_reg edges into an access
+    // Assert the core reset during an access
+    // The reset falls a given time after reg_req rises, or at a random point in a given clk_reg cycle of the
+    // handshake. side gives what the timing alone decides: after the reset if it fell before the fourth
+    // clk_core edge after the launch edge, before it if the access was acknowledged first, or if a plain
+    // register access was launched more than a clk_reg period earlier.
     task automatic core_reset_in_access(input bit write, input bit [7:0] address, input bit [31:0] data,
-                                        input int edge_index, output bit acknowledged_first,
-                                        output bit [31:0] read_data);
+                                        input int edge_index, input real after_request_ns,
+                                        output bit [31:0] read_data, output int side);
       bit aborted;
       bit ack_at_assert;
+      bit acknowledged_first;
+      bit window;
       real offset;
       realtime release_time;
-      offset = 2.0 + real'(random_range(0, 36));
+      realtime launch_time;
+      realtime reset_time;
+      longint launch_edge;
+      longint reset_edge;
+      if (after_request_ns >= 0.0) begin
+        edge_index = 0;
+        offset = DRIVE_DELAY_NS + after_request_ns;
+      end else begin
+        offset = 2.0 + real'(random_range(0, 36));
+      end
       ack_time = 0;
+      launch_time = 0;
       fork
         reg_access(write, address, data, read_data, aborted);
         begin
@@ -785,60 +856,257 @@ module hoodoo_corr_tb;
           repeat (edge_index) @(posedge clk_reg);
           #(offset);
           ack_at_assert = reg_ack;
+          reset_time = $realtime;
+          reset_edge = model.edge_count;
           core_reset_assert();
           #(RESET_LENGTH_NS);
           rst_core_n = 1'b1;
           release_time = $realtime;
         end
+        begin
+          repeat (2) @(posedge clk_reg);
+          launch_time = $realtime;
+          launch_edge = model.edge_count;
+        end
       join
       acknowledged_first = ack_time < release_time;
       if (acknowledged_first && ack_time > release_time - RESET_LENGTH_NS && !ack_at_assert)
         fail("access acknowledged while the core was in reset");
+
+      // Place the reset against the launch
+      window = address == ADDR_CODE_DATA || address == ADDR_BANK_DATA || address == ADDR_BANK_ADD;
+      if (reset_time < launch_time || reset_edge - launch_edge < 4) side = SIDE_AFTER;
+      else if (acknowledged_first) side = SIDE_BEFORE;
+      else if (!window && reset_time - launch_time > REG_PERIOD_NS) side = SIDE_BEFORE;
+      else side = SIDE_EITHER;
     endtask
 
-    task automatic core_reset_handshake_sweep(int length);
-      bit acknowledged_first;
-      bit [31:0] data;
-      string outcome;
+    function automatic string side_name(int side);
+      case (side)
+        SIDE_BEFORE: return "before";
+        SIDE_AFTER: return "after";
+        default: return "failed";
+      endcase
+    endfunction
+
+    // Compare the side shown at the ports with the side the timing allows
+    function automatic void check_side(int side, int allowed, string label);
+      if (side != SIDE_EITHER && allowed != SIDE_EITHER && side != allowed)
+        fail($sformatf("%s: performed %s the reset, but the timing allows only %s it", label, side_name(side),
+                       side_name(allowed)));
+    endfunction
+
+    function automatic string write_outcome(bit kept_first, bit written_first, bit kept_second, bit written_second,
+                                            string first, string second);
+      if (written_first && written_second) return {"performed twice, ", first, " and ", second, " written"};
+      if (kept_first && kept_second) return "lost, neither word written";
+      if (!kept_first && !written_first) return {first, " corrupted"};
+      if (!kept_second && !written_second) return {second, " corrupted"};
+      return "performed once";
+    endfunction
+
+    // Write a code word away from word 0 across a core reset
+    // The reset clears CODE_ADDR, so a write performed after it goes to word 0 and leaves CODE_ADDR at 1.
+    task automatic code_write_across_reset(int address, int edge_index, real after_request_ns, string label,
+                                           output int side);
+      bit [31:0] old_zero;
+      bit [31:0] old_word;
       bit [31:0] value;
-      for (int edge_index = 0; edge_index <= length + 1; edge_index++) begin
-        // Write a code word
-        write_register(ADDR_CODE_ADDR, 0);
-        value = random_word();
-        core_reset_in_access(1'b1, ADDR_CODE_DATA, value, edge_index, acknowledged_first, data);
-        if (acknowledged_first) begin
-          model.code[0] = value;
-          model.code_known[0] = 1;
-        end
-        else model.write_register(ADDR_CODE_DATA, value);
-        check_register(ADDR_CODE_ADDR, 1'b1, $sformatf("CODE_DATA write, core reset at edge %0d", edge_index));
-        write_register(ADDR_CODE_ADDR, 0);
-        check_register(ADDR_CODE_DATA, 1'b1, $sformatf("code word after reset at edge %0d", edge_index));
+      bit [31:0] code_address;
+      bit [31:0] word_zero;
+      bit [31:0] word;
+      bit [31:0] unused;
+      int allowed;
+      string outcome;
+      old_zero = random_word();
+      old_word = ~old_zero;
+      value = old_zero ^ {random_word() | 32'h1};
+      if (value == old_word) value = value ^ 32'h80000000;
+      write_register(ADDR_CODE_ADDR, 0);
+      write_register(ADDR_CODE_DATA, old_zero);
+      write_register(ADDR_CODE_ADDR, 32'(address));
+      write_register(ADDR_CODE_DATA, old_word);
+      write_register(ADDR_CODE_ADDR, 32'(address));
+      core_reset_in_access(1'b1, ADDR_CODE_DATA, value, edge_index, after_request_ns, unused, allowed);
 
-        // Write a register
-        value = 32'(random_range(1, 31));
-        core_reset_in_access(1'b1, ADDR_CODE_LEN, value, edge_index, acknowledged_first, data);
-        if (!acknowledged_first) model.write_register(ADDR_CODE_LEN, value);
-        check_register(ADDR_CODE_LEN, 1'b1, $sformatf("CODE_LEN write, core reset at edge %0d", edge_index));
+      // Read CODE_ADDR and both words
+      read_register(ADDR_CODE_ADDR, code_address);
+      write_register(ADDR_CODE_ADDR, 0);
+      read_register(ADDR_CODE_DATA, word_zero);
+      write_register(ADDR_CODE_ADDR, 32'(address));
+      read_register(ADDR_CODE_DATA, word);
+      model.code[0] = word_zero;
+      model.code[address] = word;
+      model.code_addr = (address + 1) % 256;
 
-        // Read a register
-        value = 32'(random_range(1, 31));
-        write_register(ADDR_CODE_LEN, value);
-        core_reset_in_access(1'b0, ADDR_CODE_LEN, '0, edge_index, acknowledged_first, data);
-        outcome = acknowledged_first ? string'("acknowledged before the reset") : string'("performed after the reset");
-        if (data != (acknowledged_first ? value : 32'h0))
-          fail($sformatf("CODE_LEN read with core reset at edge %0d returned 0x%08h (%s)", edge_index, data, outcome));
+      outcome = write_outcome(word_zero == old_zero, word_zero == value, word == old_word, word == value, "word 0",
+                              $sformatf("word %0d", address));
+      side = SIDE_EITHER;
+      if (word == value && word_zero == old_zero && code_address == 0) side = SIDE_BEFORE;
+      else if (word_zero == value && word == old_word && code_address == 1) side = SIDE_AFTER;
+      else fail($sformatf("%s: CODE_DATA write to word %0d %s, CODE_ADDR %0d after the reset", label, address, outcome,
+                          code_address));
+      check_side(side, allowed, $sformatf("%s: CODE_DATA write to word %0d", label, address));
+    endtask
 
-        // Read a code word
-        write_register(ADDR_CODE_ADDR, 0);
-        core_reset_in_access(1'b0, ADDR_CODE_DATA, '0, edge_index, acknowledged_first, data);
-        if (data != model.code[0])
-          fail($sformatf("CODE_DATA read with core reset at edge %0d returned 0x%08h, word 0 is 0x%08h", edge_index,
-                         data, model.code[0]));
-        if (!acknowledged_first) model.code_addr = 1;
-        check_register(ADDR_CODE_ADDR, 1'b1, $sformatf("CODE_DATA read, core reset at edge %0d", edge_index));
-        progress($sformatf("core reset at edge %0d of a register handshake: last access %s", edge_index, outcome));
+    // Add to a bank word away from word 0 across a core reset
+    // The reset clears BANK_ADDR, so an add performed after it goes to word 0 of lane 0, rail I.
+    task automatic bank_add_across_reset(bit [10:0] address, int old_word, int addend, int edge_index,
+                                         real after_request_ns, string label, output int side);
+      int old_zero;
+      int sum_zero;
+      int sum;
+      bit [31:0] word_zero;
+      bit [31:0] word;
+      bit [31:0] unused;
+      int allowed;
+      string outcome;
+      old_zero = random_range(-4000000, 4000000);
+      sum_zero = saturate_word(longint'(old_zero) + longint'(addend));
+      sum = saturate_word(longint'(old_word) + longint'(addend));
+      write_register(ADDR_BANK_ADDR, 0);
+      write_register(ADDR_BANK_DATA, sign_extend_word(old_zero));
+      write_register(ADDR_BANK_ADDR, 32'(address));
+      write_register(ADDR_BANK_DATA, sign_extend_word(old_word));
+      core_reset_in_access(1'b1, ADDR_BANK_ADD, 32'(addend), edge_index, after_request_ns, unused, allowed);
+
+      // Read word 0 at the BANK_ADDR the reset left, then the addressed word
+      check_register(ADDR_BANK_ADDR, 1'b1, {label, ": BANK_ADDR after the reset"});
+      read_register(ADDR_BANK_DATA, word_zero);
+      write_register(ADDR_BANK_ADDR, 32'(address));
+      read_register(ADDR_BANK_DATA, word);
+      model.bank[0][0][0] = int'($signed(word_zero[23:0]));
+      model.bank[address[9:8]][address[10]][address[7:0]] = int'($signed(word[23:0]));
+
+      outcome = write_outcome(word_zero == sign_extend_word(old_zero), word_zero == sign_extend_word(sum_zero),
+                              word == sign_extend_word(old_word), word == sign_extend_word(sum), "word 0",
+                              $sformatf("word 0x%03h", address));
+      side = SIDE_EITHER;
+      if (word == sign_extend_word(sum) && word_zero == sign_extend_word(old_zero)) side = SIDE_BEFORE;
+      else if (word_zero == sign_extend_word(sum_zero) && word == sign_extend_word(old_word)) side = SIDE_AFTER;
+      else fail($sformatf("%s: BANK_ADD of %0d to word 0x%03h %s: word 0 %0d (was %0d), word 0x%03h %0d (was %0d)",
+                          label, addend, address, outcome, $signed(word_zero), old_zero, address, $signed(word),
+                          old_word));
+      check_side(side, allowed, $sformatf("%s: BANK_ADD to word 0x%03h", label, address));
+    endtask
+
+    // Read a code word away from word 0 across a core reset
+    task automatic code_read_across_reset(int address, int edge_index, string label, output int side);
+      bit [31:0] data;
+      bit [31:0] code_address;
+      int allowed;
+      model.code[0] = random_word();
+      model.code[address] = ~model.code[0];
+      write_register(ADDR_CODE_ADDR, 0);
+      write_register(ADDR_CODE_DATA, model.code[0]);
+      write_register(ADDR_CODE_ADDR, 32'(address));
+      write_register(ADDR_CODE_DATA, model.code[address]);
+      write_register(ADDR_CODE_ADDR, 32'(address));
+      core_reset_in_access(1'b0, ADDR_CODE_DATA, '0, edge_index, -1.0, data, allowed);
+      read_register(ADDR_CODE_ADDR, code_address);
+      model.code_addr = int'(code_address[7:0]);
+      side = SIDE_EITHER;
+      if (data == model.code[address] && code_address == 0) side = SIDE_BEFORE;
+      else if (data == model.code[0] && code_address == 1) side = SIDE_AFTER;
+      else fail($sformatf("%s: CODE_DATA read of word %0d returned 0x%08h, CODE_ADDR %0d (words 0x%08h, 0x%08h)",
+                          label, address, data, code_address, model.code[address], model.code[0]));
+      check_side(side, allowed, $sformatf("%s: CODE_DATA read of word %0d", label, address));
+    endtask
+
+    // Write and read CODE_LEN across a core reset
+    // The reset clears CODE_LEN, so only the timing tells a write performed before it from a lost one.
+    task automatic code_len_write_across_reset(int edge_index, string label, output int side);
+      bit [31:0] value;
+      bit [31:0] data;
+      bit [31:0] unused;
+      int allowed;
+      value = 32'(random_range(1, 31));
+      core_reset_in_access(1'b1, ADDR_CODE_LEN, value, edge_index, -1.0, unused, allowed);
+      read_register(ADDR_CODE_LEN, data);
+      side = SIDE_EITHER;
+      if (data == value) side = SIDE_AFTER;
+      else if (data == 0) side = SIDE_BEFORE;
+      else fail($sformatf("%s: CODE_LEN reads 0x%08h after a write of 0x%02h", label, data, value));
+      model.code_len = int'(data[4:0]);
+      check_side(side, allowed, {label, ": CODE_LEN write"});
+    endtask
+
+    task automatic code_len_read_across_reset(int edge_index, string label, output int side);
+      bit [31:0] value;
+      bit [31:0] data;
+      int allowed;
+      value = 32'(random_range(1, 31));
+      write_register(ADDR_CODE_LEN, value);
+      core_reset_in_access(1'b0, ADDR_CODE_LEN, '0, edge_index, -1.0, data, allowed);
+      side = SIDE_EITHER;
+      if (data == value) side = SIDE_BEFORE;
+      else if (data == 0) side = SIDE_AFTER;
+      else fail($sformatf("%s: CODE_LEN read returned 0x%08h, written 0x%02h", label, data, value));
+      check_side(side, allowed, {label, ": CODE_LEN read"});
+      check_register(ADDR_CODE_LEN, 1'b1, {label, ": CODE_LEN after the reset"});
+    endtask
+
+    // Reset the core just after it performed a BANK_ADD
+    // The sum is written to the bank at the ninth clk_core edge after the launch edge, 97 to 105 ns after
+    // reg_req rises with the clk_core phase, so the add falls before a reset at 105 ns.
+    task automatic bank_add_after_perform();
+      int side;
+      int edges;
+      progress("BANK_ADD of 5 to word 0x763 with the core reset 105 ns after the request");
+      bank_add_across_reset(11'h763, 100, 5, 0, 105.0, "BANK_ADD at 105 ns", side);
+      edges = release_ack_edges;
+      if (side == SIDE_AFTER)
+        fail("BANK_ADD at 105 ns: performed after the reset, but the core had performed it before");
+      if (edges != 8)
+        fail($sformatf("BANK_ADD at 105 ns: reg_ack rose at clk_reg edge %0d after the release, not 8", edges));
+      progress($sformatf("BANK_ADD at 105 ns: %s, reg_ack at edge %0d after the release",
+                         side == SIDE_EITHER ? string'("not performed exactly once") : string'("performed once"),
+                         edges));
+    endtask
+
+    // Reset the core around the code memory write of a CODE_DATA access
+    // The word is written at the sixth clk_core edge after the launch edge, 75 to 83 ns after reg_req rises
+    // with the clk_core phase. A reset at 80 or 82 ns may still find the write waiting, and from 84 ns on the
+    // write must fall before the reset.
+    task automatic code_write_after_perform();
+      int side;
+      int sides [3];
+      sides = '{0, 0, 0};
+      progress("CODE_DATA write to word 45 with the core reset 80 to 110 ns after the request");
+      for (int at_ns = 80; at_ns <= 110; at_ns += 2) begin
+        code_write_across_reset(45, 0, real'(at_ns), $sformatf("CODE_DATA at %0d ns", at_ns), side);
+        if (side == SIDE_AFTER && at_ns >= 84)
+          fail($sformatf("CODE_DATA at %0d ns: performed after the reset, but the core had performed it before",
+                         at_ns));
+        sides[side]++;
       end
+      progress($sformatf("CODE_DATA write to word 45: %0d performed once before the reset, %0d after, %0d not once",
+                         sides[SIDE_BEFORE], sides[SIDE_AFTER], sides[SIDE_EITHER]));
+    endtask
+
+    // Assert the core reset at every clk_reg edge of a handshake
+    task automatic core_reset_handshake_sweep(int length);
+      int sides [3];
+      sides = '{0, 0, 0};
+      for (int edge_index = 0; edge_index <= length + 1; edge_index++) begin
+        int side [5];
+        string label;
+        label = $sformatf("core reset at edge %0d", edge_index);
+        code_write_across_reset(random_range(1, 255), edge_index, -1.0, label, side[0]);
+        bank_add_across_reset({1'(random_range(0, 1)), 2'(random_range(1, 3)), 8'(random_range(0, 255))},
+                              random_range(-4000000, 4000000), random_range(-8192, 8191), edge_index, -1.0, label,
+                              side[1]);
+        code_read_across_reset(random_range(1, 255), edge_index, label, side[2]);
+        code_len_write_across_reset(edge_index, label, side[3]);
+        code_len_read_across_reset(edge_index, label, side[4]);
+        foreach (side[a]) sides[side[a]]++;
+        progress($sformatf("%s of a handshake: code write %s, bank add %s, code read %s, CODE_LEN write %s, read %s",
+                           label, side_name(side[0]), side_name(side[1]), side_name(side[2]), side_name(side[3]),
+                           side_name(side[4])));
+      end
+      progress($sformatf("core resets in accesses: %0d performed before the reset, %0d after", sides[SIDE_BEFORE],
+                         sides[SIDE_AFTER]));
+      if (sides[SIDE_BEFORE] == 0 || sides[SIDE_AFTER] == 0) fail("core resets in accesses did not meet both sides");
     endtask
 
     task automatic register_reset_in_write(bit [7:0] address, bit [31:0] data, int edge_index, real at_ns = -1.0);
@@ -1009,6 +1277,10 @@ module hoodoo_corr_tb;
       bit [31:0] data;
       int length;
       for (int which = 0; which < 3; which++) reset_in_traffic(which);
+
+      // Reset the core after it performed an access
+      bank_add_after_perform();
+      code_write_after_perform();
 
       // Measure the handshake length
       read_register(ADDR_ID, data);
@@ -1459,6 +1731,8 @@ module hoodoo_corr_tb;
     task automatic test_ready();
       int k;
       int block;
+      int changes;
+      longint words;
       bit [31:0] status;
       k = 4;
       block = block_samples_for(k, 1);
@@ -1512,6 +1786,66 @@ module hoodoo_corr_tb;
       stop_run();
       wait_drain();
       check_idle_status("long stretches");
+
+      // Drain three held blocks while the correlation runs
+      progress("res_ready low until three blocks finish, then high: one result per cycle across the slot changes");
+      load_code(8);
+      configure(1, 4, 0);
+      ready_mode = READY_LOW;
+      start_run();
+      start_feed(8);
+      wait_finished(model.finished_blocks + 3);
+      wait_core_cycles(HOLD_SETTLE);
+      changes = slot_changes_checked;
+      words = model.words_to_leave(-1);
+      expect_rate(words);
+      ready_mode = READY_HIGH;
+      wait_finished(model.finished_blocks + 2);
+      wait_stream_idle();
+      stop_run();
+      wait_drain();
+      check_idle_status("three held blocks");
+      progress($sformatf("%0d held result words left with %0d slot changes checked, %0d gaps", words,
+                         slot_changes_checked - changes, rate_gaps));
+      if (slot_changes_checked - changes < 2) fail("fewer than two slot changes checked after the held blocks");
+    endtask
+
+    // Run at the smallest code that sustains one block per slot drain
+    task automatic test_sustained();
+      int repeats;
+      int blocks;
+      bit [31:0] status;
+      bit [31:0] overruns;
+      repeats = (2 * lags + 63) / 64;
+      blocks = 200;
+      progress($sformatf("sustained: K 1, R %0d, %0d blocks with res_ready high", repeats, blocks));
+      load_code(8);
+      configure(1, repeats, 0);
+      ready_mode = READY_HIGH;
+
+      // Expect every result of the run at one per cycle
+      // A block takes as long to drain as to accumulate when 64R is 2 x LAGS, so the port has no idle cycle
+      // once the first result has left.
+      if (64 * repeats == 2 * lags) expect_rate(longint'(blocks) * 4 * lags);
+      start_run();
+      start_feed(8);
+      for (int part = 1; part <= 8; part++) begin
+        wait_finished(part * blocks / 8);
+        read_register(ADDR_OVERRUN_COUNT, overruns);
+        progress($sformatf("%0d blocks finished, %0d slot changes checked, OVERRUN_COUNT %0d", model.finished_blocks,
+                           slot_changes_checked, overruns));
+      end
+      read_register(ADDR_STATUS, status);
+      if (status[STATUS_OVERRUN]) fail("STATUS.OVERRUN set in the sustained run");
+      if (overruns != 0) fail($sformatf("OVERRUN_COUNT %0d in the sustained run", overruns));
+      wait_stream_idle();
+      stop_run();
+      wait_drain();
+      check_idle_status("sustained run");
+      if (words_checked < longint'(blocks) * 4 * lags)
+        fail($sformatf("%0d result words checked, expected %0d", words_checked, blocks * 4 * lags));
+      progress($sformatf("sustained: %0d result words checked, %0d slot changes checked, %0d gaps", words_checked,
+                         slot_changes_checked, rate_gaps));
     endtask
 
     // Run the smallest and largest code length and repetitions
@@ -1728,6 +2062,7 @@ module hoodoo_corr_tb;
         "sizes": test_sizes();
         "registers": test_registers();
         "random": test_random();
+        "sustained": test_sustained();
         default: fail({"unknown test ", test_name});
       endcase
       wait_drain();
@@ -1803,8 +2138,10 @@ module hoodoo_corr_tb;
       if (!res_valid) bench.fail("res_valid fell without a transfer");
       else if (word != stalled_word) bench.fail("result word changed while res_ready was low");
     end
+    core_cycles++;
     sampled_transfer = res_valid && res_ready && rst_core_n;
     sampled_word = word;
+    sampled_cycle = core_cycles;
     sampled_resets = core_reset_events;
     stalled = res_valid && !res_ready && rst_core_n;
     stalled_word = word;
@@ -1812,12 +2149,14 @@ module hoodoo_corr_tb;
   end
 
   always @(posedge clk_core) begin
-    if (sampled_transfer && rst_core_n && sampled_resets == core_reset_events) bench.take_word(sampled_word);
+    if (sampled_transfer && rst_core_n && sampled_resets == core_reset_events)
+      bench.take_word(sampled_word, sampled_cycle);
     sampled_transfer = 1'b0;
   end
 
   // Watch reg_ack across the resets
   always @(posedge clk_reg) begin
+    reg_edges++;
     if (!rst_reg_n && reg_ack) bench.fail("reg_ack high while rst_reg_n is asserted");
   end
 
@@ -1827,6 +2166,7 @@ module hoodoo_corr_tb;
   // bypassed, which takes two edges off.
   always @(posedge rst_core_pin_n) begin
     core_release_time = $realtime;
+    core_release_edge = reg_edges;
     core_release_wait_ns = (test_mode_pin ? 5.0 : 7.0) * REG_PERIOD_NS;
     core_release_open = 1'b1;
   end
@@ -1836,6 +2176,7 @@ module hoodoo_corr_tb;
     if (rst_reg_n && !rst_core_n) bench.fail("reg_ack rose while the core was in reset");
     if (core_release_open && rst_core_n) begin
       waited_ns = $realtime - core_release_time;
+      release_ack_edges = int'(reg_edges - core_release_edge);
       if (waited_ns < core_release_wait_ns - 0.001)
         bench.fail($sformatf("reg_ack rose %0.3f ns after the core reset release, before the bridge's %0.0f ns",
                              waited_ns, core_release_wait_ns));
