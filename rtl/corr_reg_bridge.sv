@@ -188,9 +188,12 @@ module corr_reg_bridge (
   assign access_wdata = held_wdata;
 
   // Synchronize the request
+  // A register reset clears the record and this synchronizer together, so a
+  // request that the host has dropped cannot reach the core after its
+  // record is gone.
   corr_sync u_request_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (rst_core_n && record_reset_n),
     .d     (request),
     .q     (core_request)
   );

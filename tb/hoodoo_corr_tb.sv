@@ -171,6 +171,7 @@ module hoodoo_corr_tb;
   bit core_release_open = 1'b0;
   int core_releases_timed = 0;
   real least_release_margin_ns = 0.0;
+  bit reg_ack_at_core_reset = 1'b0;
 
   // Keep every task in a class
   // Module tasks are inlined into their callers by Verilator, which made one coroutine of many megabytes,
@@ -1273,6 +1274,50 @@ module hoodoo_corr_tb;
       check_idle_status("run after the resets in test mode");
     endtask
 
+    // Reset the core after it performed a window write, with test_mode set
+    // The bridge then takes its record of the last access out of reset straight from rst_reg_n, and the record
+    // must still hold across the core reset. The reset falls 150 ns after reg_req rises, at least 45 ns after
+    // the write and about 50 ns before reg_ack would rise.
+    task automatic access_after_perform_in_test_mode();
+      int side;
+      int addend;
+      string label;
+      progress("BANK_ADD and CODE_DATA writes with the core reset after the write, with test_mode set");
+      test_mode = 1'b1;
+      for (int round = 0; round < 2; round++) begin
+
+        // Add to a bank word away from word 0
+        addend = random_range(1, 8191);
+        if (random_range(0, 1) == 1) addend = -addend;
+        label = $sformatf("BANK_ADD in test mode, round %0d", round);
+        bank_add_across_reset({1'(random_range(0, 1)), 2'(random_range(1, 3)), 8'(random_range(0, 255))},
+                              random_range(-4000000, 4000000), addend, 0, 150.0, label, side);
+        check_performed_before_reset(side, label);
+
+        // Write a code word away from word 0
+        label = $sformatf("CODE_DATA in test mode, round %0d", round);
+        code_write_across_reset(random_range(1, 255), 0, 150.0, label, side);
+        check_performed_before_reset(side, label);
+      end
+      test_mode = 1'b0;
+    endtask
+
+    // Check an access that the core performed before a core reset in test mode
+    // The test mode bypass takes two clk_reg edges off the handshake, so the acknowledge rises at the sixth
+    // edge after the release.
+    task automatic check_performed_before_reset(int side, string label);
+      int edges;
+      edges = release_ack_edges;
+      if (reg_ack_at_core_reset) fail($sformatf("%s: reg_ack was already high when the core reset asserted", label));
+      if (side == SIDE_AFTER) fail($sformatf("%s: performed after the reset, but the core had performed it before",
+                                             label));
+      if (edges != 6)
+        fail($sformatf("%s: reg_ack rose at clk_reg edge %0d after the release, not 6", label, edges));
+      progress($sformatf("%s: %s, reg_ack at edge %0d after the release", label,
+                         side == SIDE_BEFORE ? string'("performed once") : string'("not performed exactly once"),
+                         edges));
+    endtask
+
     task automatic test_resets();
       bit [31:0] data;
       int length;
@@ -1290,7 +1335,10 @@ module hoodoo_corr_tb;
       check_reset_values("after the handshake sweep");
       register_reset_sweep(length);
       register_reset_access_sweep(length);
+
+      // Reset in test mode
       reset_in_test_mode();
+      access_after_perform_in_test_mode();
     endtask
 
     // Align with bursts between and next to flags
@@ -2159,6 +2207,9 @@ module hoodoo_corr_tb;
     reg_edges++;
     if (!rst_reg_n && reg_ack) bench.fail("reg_ack high while rst_reg_n is asserted");
   end
+
+  // Note reg_ack as each core reset asserts
+  always @(negedge rst_core_pin_n) reg_ack_at_core_reset = reg_ack;
 
   // Time the first acknowledge after each core reset
   // The bridge raises its request at the fifth clk_reg edge after the release at the earliest, and reg_ack
