@@ -432,8 +432,9 @@ The only crossings between the two clock domains are these:
 * the address, write data, access number and read data, which each side
   holds stable while its level is high,
 * the two reset synchronizers,
-* a copy of the register reset in ``clk_core``, which clears only the
-  bridge's record of the last access performed,
+* a copy of the register reset in ``clk_core``, which clears the bridge's
+  record of the last access performed and, with the core reset, its request
+  synchronizer,
 * a copy of the core reset in ``clk_reg``, which resets one acknowledge
   synchronizer and passes through a further two-flop synchronizer before any
   other decision reads it.
@@ -441,7 +442,10 @@ The only crossings between the two clock domains are these:
 The bridge gives each access a one-bit number that alternates, and the core
 keeps the number of the last access it performed. A core reset leaves that
 record alone, so a request raised again after the reset with the same number
-is acknowledged without being performed a second time. The acknowledge
+is acknowledged without being performed a second time. A register reset
+clears the record and the request synchronizer together, so a request that
+the host dropped at the register reset never meets an empty record. The
+acknowledge
 synchronizer that the core reset clears feeds only ``reg_ack``, and the
 bridge's state follows ``reg_ack`` one edge later. A core reset at any edge
 therefore either lets an acknowledge rise before it or holds it back until

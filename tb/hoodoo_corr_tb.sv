@@ -1232,6 +1232,97 @@ module hoodoo_corr_tb;
       check_idle_status("after the register resets in window writes");
     endtask
 
+    // Reset the register side after a core reset in a BANK_ADD that the core had performed
+    // The bridge raises the request again at the fifth clk_reg edge after the core reset's release, and the core
+    // acknowledges it from its record of the last access without adding again. A register reset clears that
+    // record, so one that falls near the core's decision, about 170 to 190 ns after the release, must not let the
+    // dropped request add a second time, to word 0 at the BANK_ADDR the core reset left.
+    task automatic register_reset_after_performed_add(bit [10:0] address, real after_release_ns, string label,
+                                                      output bit once);
+      int old_zero;
+      int old_word;
+      int addend;
+      int sum_zero;
+      int sum;
+      bit aborted;
+      bit [31:0] unused;
+      bit [31:0] word_zero;
+      bit [31:0] word;
+      string outcome;
+      old_zero = random_range(-4000000, 4000000);
+      old_word = random_range(-4000000, 4000000);
+      addend = random_range(1, 8191);
+      if (random_range(0, 1) == 1) addend = -addend;
+      sum_zero = saturate_word(longint'(old_zero) + longint'(addend));
+      sum = saturate_word(longint'(old_word) + longint'(addend));
+
+      // Write word 0 and the addressed word
+      write_register(ADDR_BANK_ADDR, 0);
+      write_register(ADDR_BANK_DATA, sign_extend_word(old_zero));
+      write_register(ADDR_BANK_ADDR, 32'(address));
+      write_register(ADDR_BANK_DATA, sign_extend_word(old_word));
+
+      // Add with the core reset 150 ns after the request, then the register reset
+      fork
+        reg_access(1'b1, ADDR_BANK_ADD, 32'(addend), unused, aborted);
+        begin
+          @(posedge clk_reg);
+          #(DRIVE_DELAY_NS + 150.0);
+          core_reset_assert();
+          #(RESET_LENGTH_NS);
+          rst_core_n = 1'b1;
+          #(after_release_ns);
+          pulse_register_reset(RESET_LENGTH_NS);
+        end
+      join
+      if (reg_ack_at_core_reset) fail($sformatf("%s: reg_ack was already high when the core reset asserted", label));
+      if (!aborted) fail($sformatf("%s: BANK_ADD acknowledged, but the register reset fell in the access", label));
+
+      // Read word 0 at the BANK_ADDR the reset left, then the addressed word
+      check_register(ADDR_BANK_ADDR, 1'b1, {label, ": first access after the register reset"});
+      read_register(ADDR_BANK_DATA, word_zero);
+      write_register(ADDR_BANK_ADDR, 32'(address));
+      read_register(ADDR_BANK_DATA, word);
+      model.bank[0][0][0] = int'($signed(word_zero[23:0]));
+      model.bank[address[9:8]][address[10]][address[7:0]] = int'($signed(word[23:0]));
+
+      // Check that the add was performed once, before the core reset
+      once = word == sign_extend_word(sum) && word_zero == sign_extend_word(old_zero);
+      if (!once) begin
+        outcome = write_outcome(word_zero == sign_extend_word(old_zero), word_zero == sign_extend_word(sum_zero),
+                                word == sign_extend_word(old_word), word == sign_extend_word(sum), "word 0",
+                                $sformatf("word 0x%03h", address));
+        fail($sformatf("%s: BANK_ADD of %0d to word 0x%03h %s: word 0 %0d (was %0d), word 0x%03h %0d (was %0d)",
+                       label, addend, address, outcome, $signed(word_zero), old_zero, address, $signed(word),
+                       old_word));
+      end
+    endtask
+
+    // Sweep the register reset over the core's decision on the request raised again
+    // reg_ack would rise at the eighth clk_reg edge after the release, 289 ns, so every point falls in the access.
+    task automatic register_reset_after_performed_add_sweep();
+      int outcomes [2];
+      real at_ns;
+      bit once;
+      string label;
+      progress("BANK_ADD with the core reset 150 ns after the request, register reset 170 to 200 ns after the release");
+      outcomes = '{0, 0};
+      for (int step = 0; step <= 31; step++) begin
+        bit [10:0] address;
+
+        // Step 1 ns at a time, then take one random point between 150 and 280 ns
+        at_ns = step < 31 ? 170.0 + real'(step) : 150.0 + 0.5 * real'(random_range(0, 260));
+        label = $sformatf("register reset %0.1f ns after the core reset release", at_ns);
+        address = {1'(random_range(0, 1)), 2'(random_range(1, 3)), 8'(random_range(0, 255))};
+        register_reset_after_performed_add(address, at_ns, label, once);
+        outcomes[once]++;
+        progress($sformatf("%s: BANK_ADD to word 0x%03h %s", label, address,
+                           once ? string'("performed once") : string'("not performed exactly once")));
+      end
+      progress($sformatf("register resets after a core reset in a BANK_ADD: %0d performed once, %0d not",
+                         outcomes[1], outcomes[0]));
+    endtask
+
     // Reset both domains with test_mode set, so that each reset acts straight from its pin
     task automatic reset_in_test_mode();
       bit [10:0] keep_address;
@@ -1335,6 +1426,9 @@ module hoodoo_corr_tb;
       check_reset_values("after the handshake sweep");
       register_reset_sweep(length);
       register_reset_access_sweep(length);
+
+      // Reset the register side after a core reset in a performed access
+      register_reset_after_performed_add_sweep();
 
       // Reset in test mode
       reset_in_test_mode();
