@@ -94,13 +94,13 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # synchronizer, so their wires are bounded to one core period and hold is not checked.
 set_max_delay 7.2 -ignore_clock_latency -from [get_cells u_bridge.request*] -to [get_pins u_bridge.u_request_sync.stage1*/D]
 set_false_path -hold -from [get_cells u_bridge.request*] -to [get_pins u_bridge.u_request_sync.stage1*/D]
-set_max_delay 7.2 -ignore_clock_latency -from [get_cells u_bridge.core_ack*] -to [get_pins u_bridge.u_ack_sync.stage1*/D]
-set_false_path -hold -from [get_cells u_bridge.core_ack*] -to [get_pins u_bridge.u_ack_sync.stage1*/D]
+set_max_delay 7.2 -ignore_clock_latency -from [get_cells u_bridge.core_ack*] -to [get_pins {u_bridge.u_ack_sync.stage1*/D u_bridge.u_ack_live_sync.stage1*/D}]
+set_false_path -hold -from [get_cells u_bridge.core_ack*] -to [get_pins {u_bridge.u_ack_sync.stage1*/D u_bridge.u_ack_live_sync.stage1*/D}]
 
 # The host's access is loaded with the request and held until the acknowledge,
 # and the core reads it only after the request has passed its synchronizer.
 # Synthesis names these flops after the access nets that they drive.
-set held_access [get_cells {u_bridge.access_we* u_bridge.access_addr* u_bridge.access_wdata*}]
+set held_access [get_cells {u_bridge.access_we* u_bridge.access_addr* u_bridge.access_wdata* u_bridge.held_id*}]
 set_max_delay 7.2 -ignore_clock_latency -from $held_access -to [get_clocks clk_core]
 set_false_path -hold -from $held_access -to [get_clocks clk_core]
 
@@ -117,7 +117,7 @@ set_false_path -hold -from $held_read -to [get_clocks clk_reg]
 # the pins.
 set core_reset_pins [get_pins {u_core_reset.stage*/RESET_B u_bridge.u_core_reset_copy.stage*/RESET_B}]
 set_max_delay 7.2 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_pins
-set reg_reset_pins [get_pins u_reg_reset.stage*/RESET_B]
+set reg_reset_pins [get_pins {u_reg_reset.stage*/RESET_B u_bridge.u_reg_reset_copy.stage*/RESET_B}]
 set_max_delay 7.2 -ignore_clock_latency -from [get_ports rst_reg_n] -to $reg_reset_pins
 
 # Test ports

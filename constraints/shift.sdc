@@ -88,12 +88,12 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # request and acknowledge levels each enter a two-flop synchronizer.
 set_max_delay 7.2 -ignore_clock_latency -from [get_cells u_bridge.request*] -to [get_pins u_bridge.u_request_sync.stage1*/D]
 set_false_path -hold -from [get_cells u_bridge.request*] -to [get_pins u_bridge.u_request_sync.stage1*/D]
-set_max_delay 7.2 -ignore_clock_latency -from [get_cells u_bridge.core_ack*] -to [get_pins u_bridge.u_ack_sync.stage1*/D]
-set_false_path -hold -from [get_cells u_bridge.core_ack*] -to [get_pins u_bridge.u_ack_sync.stage1*/D]
+set_max_delay 7.2 -ignore_clock_latency -from [get_cells u_bridge.core_ack*] -to [get_pins {u_bridge.u_ack_sync.stage1*/D u_bridge.u_ack_live_sync.stage1*/D}]
+set_false_path -hold -from [get_cells u_bridge.core_ack*] -to [get_pins {u_bridge.u_ack_sync.stage1*/D u_bridge.u_ack_live_sync.stage1*/D}]
 
 # The held access and read data are taken only after their level has passed
 # its synchronizer. Synthesis names the access flops after the nets that they drive.
-set held_access [get_cells {u_bridge.access_we* u_bridge.access_addr* u_bridge.access_wdata*}]
+set held_access [get_cells {u_bridge.access_we* u_bridge.access_addr* u_bridge.access_wdata* u_bridge.held_id*}]
 set_max_delay 7.2 -ignore_clock_latency -from $held_access -to [get_clocks clk_core]
 set_false_path -hold -from $held_access -to [get_clocks clk_core]
 set held_read [get_cells u_bridge.held_rdata*]
