@@ -867,7 +867,10 @@ farthest sink. TP-2 stays open until R50's trunk route and clock checks.
        keep-out between stacked banks (a first build of R50's tree moved
        such a tap 190 um across lane 2's bank). Registers on both sides of
        a bank still leave one side far from the tap, and the tree stage
-       now prints each moved tap with its farthest sink.
+       now prints each moved tap with its farthest sink. The detailed
+       placement of the tree stage can still move a tap off a full strip:
+       in R50 eleven of twelve taps stand within 80 um of their register and
+       ``clk_core_heseswn`` 193 um away, across lane 2's bank.
      - ``flow/clock_tree.tcl``. The tree log and the clocks check at typical
        of run R50.
    * - TP-2

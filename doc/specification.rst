@@ -490,7 +490,12 @@ region that lies nearest to the mean position of the region's registers
 (spare flops and SRAM clock pins left out), because at the free edge it can
 stand across a bank row from its sinks, and the clock pin slew at typical
 must stay within 150 ps. The tree stage prints each such tap with its
-farthest sink.
+farthest sink. Its detailed placement then takes the tap to the nearest free
+sites, which lie across a bank where the strip of registers is full. In run
+R50 eleven of twelve such taps stand within 80 um of their register, and
+``clk_core_heseswn`` stands 193 um south of it, across lane 2's bank,
+between lane 2's registers and two spare flops at the south edge that hang
+on the same tap.
 
 The lag registers of a group spread over its area, about 1 mm by 0.35 mm,
 so the tree below the group's lag gate is deeper than a tap's. The group's

@@ -640,3 +640,14 @@ stood before their first commit (c440b7a).
      - not routed; registers 2.700 to 2.883 ns after the balance
      - n/a
      - r49_spare_cells_full_run.rst
+   * - R50
+     - f81fa4e from an empty folder
+     - 40
+     - GDS; SIGNOFF FAIL (28 passed; slack failed: shift removal of rst_reg_n into the bridge's record, one lag path)
+     - -0.045 (sign-off, slow, func); -0.325 after the first route session
+     - -0.045
+     - +0.072 (func, fast); removal -1.681 (shift, slow)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 1,166,044 cells, 819,622 macros
+     - r50_bridge_readout_full_run.rst

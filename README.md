@@ -8,13 +8,15 @@ The picture is the routed block of run R48 (`make picture-routed`, `flow/image.t
 
 ## Status
 
-**Release 2.2 is the signed-off release: commit e4f45e8 with run R48, SIGNOFF PASS, every own check passes, and sign-off power at typical on the sustained workload is 89.35 mW against the 100 mW target.** Its figures are in the tables below. Release 2.1 (commit 222fc5b, run R35) is superseded.
+**Release 2.2 is the signed-off release: commit e4f45e8 with run R48, SIGNOFF PASS, every own check passes, and sign-off power at typical on the sustained workload is 89.35 mW against the 100 mW target.** Its figures are in the tables below. The RTL of release 2.2 has three faults against the interface specification, mended on main (see below), so main is not yet signed off.
 
-**Release 2.3 (setup margin and spare cells) is not signed off.** Main carries its changes: spare cells for a metal-only change, a readout fence that takes only the gates whose loads all lie in it, and a route-stage sizing margin of 0.12 ns (specification, sections Floorplan and Spare cells). Run R49 built commit e859031 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r49_spare_cells_full_run.rst). It meets the release's setup target: sign-off setup at slow in func is +0.133 ns against +0.10 ns (R48: +0.030 ns), every mode and corner holds setup and hold (hold at fast +0.073 ns), and the first route session ends at +0.045 ns against R48's -0.390 ns. Sign-off power at typical on the sustained workload is 90.87 mW. The sign-off command gives SIGNOFF FAIL: 25 passed; failed: grid, ir, clocks and electrical; not applicable: frozen, rebuilt, levels, faults and record. The own checks pass but one: floorplan with the spare cells, trunk width (1,023 trunk nets) and spacing, clock report (skew 0.291 / 0.186 / 0.140 ns at slow / typical / fast, 9 ps under the bar at slow, its late end the readout line registers at 2.912 ns), scan shift through the chains with their spare flops, and four-state. The EM check fails because it cannot run: it reads the currents of the sign-off IR check, which stopped. The sign-off failures come from three faults of the spare cells and the tree:
+**Main carries the mends of three RTL faults and the changes of release 2.3; run R50 (commit f81fa4e) is its layout, and it is not signed off.** The faults, each shown by a test of the project's bench that fails on the RTL of release 2.2 and passes on main:
 
-- grid and ir: the supply pins of the 611 `dont_touch` spare gates and tie cells are on no net, since `global_connect` leaves `dont_touch` cells alone. Fixed on main: the spare cell script connects them before it sets `dont_touch`, and the placed-design gate now checks the supply pins of macros and `dont_touch` cells (it fails on R49's placement with 1,222 pins and passes on trial T50's). Not yet in a full run.
-- electrical: the spare flop `spare_grid14_flop1` drives its scan chain's wire across lane 1's Q bank, 1.528 ns against the 1 ns slew limit at slow. The route stage's sizing found the larger flop 7.6 um from its place, against its 5 um limit, and put it back. A buffer at the flop's output, routed in the fill step's session on R49's routed database, brought every slew under its limit with setup and hold unchanged (trial T51). On main the route stage's own passes now buffer a driver whose larger size is put back, so the buffer is routed behind the trunk's spacing obstructions and gets the stage's antenna rounds; on R49's routed database this pass picks `spare_grid14_flop1` and buffers it (trial T52, without the route). Not yet in a full run. Open: a splice rule that keeps a spare from driving a long wire (review row SS-1).
-- clocks: `u_lane1.store_sum_q[16]`, the only sink of an H-tree tap that stands across lane 1's Q bank from it, sees 154 ps at its clock pin at typical against 150 ps. A first rule that moved the sinks of small regions to other taps was reviewed before any run and withdrawn (review rows TS-1 to TS-3). On main a tap whose region center lies over a macro now stands at the middle of its sinks: on R49's placement 14 taps move, the register's tap stands beside it, and the global route gives registers 2.700 to 2.883 ns after the balance (R49: 2.772 to 2.967 ns), setup +0.20 ns and hold +0.15 ns (R49: +0.24 and +0.14 ns), with no overflow (trial T53). This change of clock structure needs its review and a full run.
+- A register access that the core had performed when a core reset fell was performed again after the reset, so a BANK_ADD or a CODE_DATA write reached two words. The core now keeps a record of the last access performed, which only a register reset clears, written at the edge at which the access takes effect; a request raised again after the reset with the same access number is acknowledged without being performed. A register reset clears the record and the core's request synchronizer together (interface specification, Resets).
+- The `clk_reg` copy of the core reset and the acknowledge synchronizer that it reset were read as data by many flops, so a core reset at a launch edge could split the launch (a hung port, or the previous access performed again). The copy now passes a second synchronizer before any decision reads it, a second acknowledge synchronizer reset by the copy feeds only `reg_ack`, and a request raised again after a withdraw reloads the access from the pins.
+- The readout lost 1 to 4 result cycles at each change of slot and overran at N x R = 2 x `LAGS` with `LAGS` = 64. It now starts the next finished slot as soon as it has issued the last read of the current one.
+
+Release 2.3's changes (spare cells, the readout fence rule, the route sizing margin, the spare supply connection, the route-stage buffer for a put-back driver, and taps on their middle register where the region center lies in a keep-out) are in the same layout. Run R50 built commit f81fa4e from a clean clone and an empty build folder at eight threads (`make gds`, then `make signoff SIGNOFF_ARGS=--record`, runs/r50_bridge_readout_full_run.rst). The sign-off command gives SIGNOFF FAIL: 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults and record. Every other check passes with the spare cells in place, among them grid and IR (0.23% worst drop), clocks, electrical (the antenna diodes count as capacitance, not as fanout), antennas, routing, DRC (0), LVS, equivalence, crossings, gate simulation, coverage and mutants, so R49's four sign-off faults are gone. The slack check fails on two faults. In shift mode the register reset pin now reaches two `clk_core` flops of the bridge (the access record and the request synchronizer) through the test bypass of its `clk_core` copy, with about 1.5 ns of path against about 3 ns of `clk_core` insertion, so its removal misses by 1.681 / 1.101 / 0.771 ns at slow / typical / fast on 4 endpoints; before the mend that pin reached only `clk_reg` flops. In func mode at slow one lag path misses setup by 45 ps: `chip_out[0]` of lag 1 in group 1 drives 190 fF toward lag 2 of the same group, 500 um away, through two sg13g2_buf_2. Sign-off power at typical on the sustained workload is 95.87 mW (clock network 36.93 mW), within the 100 mW target. No release run was made, since `--release` cannot pass, and `runs/signoff.csv` keeps release 2.2's figures.
 
 For release 2.2, run R48 built commit 0722b84 from a clean clone and an empty build folder at eight threads (`make signoff SIGNOFF_ARGS=--record`, runs/r48_route_sizing_full_run.rst). The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). The own checks pass: floorplan, trunk width and layers (0 of 977 trunk nets off Metal4 and Metal5), trunk spacing (0 shapes of other nets within 0.42 um of the trunk), clock report (skew 0.209 / 0.180 / 0.156 ns at slow / typical / fast against the 0.30 ns bar), scan shift, four-state and EM (worst ratio 0.398). `signoff/pending` is empty. Commit 096e265 puts R48's figures in `runs/signoff.csv`; its flow files equal 0722b84's. In R48's clone, brought to 096e265, with R48's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release -j 8`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; not applicable: frozen, rebuilt, levels and faults (the configuration lists no frozen item, rebuilt view or fault; the block is one level). The release commit e4f45e8 follows 096e265 and changes documents only: this README, the integration notes on R48's figures, the specification's grid sizing table, the run records and the routed picture. In R48's clone brought to e4f45e8, with R48's build folder, every flow stage was again up to date, and the release run gives the same verdict: SIGNOFF PASS, 30 passed, the record check 18 of 18. The commit after e4f45e8 changes this README and the R48 run record only, to name the release commit.
 
@@ -26,21 +28,22 @@ The runs on the way: R40 (c48c0f9, the gating alone) failed slack, slew and the 
 
 CI (`bash .ci/run`) passes on commit 222ace3 (the spare supply connection and its check on top of R49's flow) in a fresh clone with an empty HOME and an empty build folder, in 27 min 25 s beside run R49's last own checks and a sign-off trial at eight threads (global placement alone took 9 min 58 s, against 6 min 55 s in R49). The placed-design gate passes there with every supply pin of the spare cells connected. CI on release 2.2's commit 096e265 took 17 min 50 s in CI's own run. CI runs the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check with the spare cells and its two fault cases, and the early sign-off run on the placed database.
 
-Run R49 (release 2.3's changes, not signed off) against release 2.2, from sign-off:
+Runs R49 (release 2.3's changes) and R50 (main: the RTL mends and release 2.3's changes), neither signed off, against release 2.2, from sign-off:
 
-| Figure | R48 (release 2.2, 0722b84) | R49 (e859031) |
-|---|---|---|
-| Sign-off | SIGNOFF PASS, 29 | SIGNOFF FAIL, 25 passed; grid, ir, clocks, electrical failed |
-| Setup func, slow / typical / fast | +0.030 / +1.875 / +1.909 ns | +0.133 / +1.846 / +1.956 ns |
-| Setup shift | +0.867 / +3.387 / +4.797 ns | +1.247 / +3.614 / +4.935 ns |
-| Hold func, slow / typical / fast | +0.235 / +0.152 / +0.068 ns | +0.181 / +0.165 / +0.073 ns |
-| Hold shift | +0.235 / +0.152 / +0.068 ns | +0.249 / +0.165 / +0.073 ns |
-| Setup after the first route session, slow (route stage) | -0.390 ns | +0.045 ns |
-| Power at typical, sustained workload | 89.35 mW (clock network 32.58 mW) | 90.87 mW (clock network 33.78 mW) |
-| Skew among clk_core registers, slow / typical / fast (clock report) | 0.209 / 0.180 / 0.156 ns | 0.291 / 0.186 / 0.140 ns |
-| Cells: logic (sign-off count), spare, placed | 45,282, none, 67,442 | 45,282, 517 with 188 tie cells, 67,577 |
-| Router markers, DRC, LVS | 0, 0, clean | 0, 0, clean |
-| Coverage, mutants | 99.74% / 99.71%, 27 of 30 and 15 of 20 | the same |
+| Figure | R48 (release 2.2, 0722b84) | R49 (e859031) | R50 (f81fa4e) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 29 | SIGNOFF FAIL, 25 passed; grid, ir, clocks, electrical failed | SIGNOFF FAIL, 28 passed; slack failed |
+| Setup func, slow / typical / fast | +0.030 / +1.875 / +1.909 ns | +0.133 / +1.846 / +1.956 ns | -0.045 / +1.666 / +1.837 ns |
+| Setup shift | +0.867 / +3.387 / +4.797 ns | +1.247 / +3.614 / +4.935 ns | +1.636 / +3.804 / +5.009 ns |
+| Hold func, slow / typical / fast | +0.235 / +0.152 / +0.068 ns | +0.181 / +0.165 / +0.073 ns | +0.245 / +0.151 / +0.072 ns |
+| Hold and removal, shift | +0.235 / +0.152 / +0.068 ns | +0.249 / +0.165 / +0.073 ns | -1.681 / -1.101 / -0.771 ns (removal of `rst_reg_n` into the bridge's record) |
+| Setup after the first route session, slow (route stage) | -0.390 ns | +0.045 ns | -0.325 ns |
+| Power at typical, sustained workload | 89.35 mW (clock network 32.58 mW) | 90.87 mW (clock network 33.78 mW) | 95.87 mW (clock network 36.93 mW) |
+| Skew among clk_core registers, slow / typical / fast (clock report) | 0.209 / 0.180 / 0.156 ns | 0.291 / 0.186 / 0.140 ns | 0.288 / 0.241 / 0.204 ns |
+| Cells: logic (sign-off count), placed | 45,282, 67,442 | 45,282, 67,577 (517 spares, 188 ties) | 44,971, 69,523 |
+| Router markers, DRC, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Static IR drop, worst | 0.23% | not run | 0.23% (2.75 mV) |
+| Coverage, mutants | 99.74% / 99.71%, 27 of 30 and 15 of 20 | the same | 99.74% / 99.44%, 26 of 30 and 16 of 20 |
 
 Release 2.2 against release 2.1, both from sign-off and the clock report:
 
@@ -91,12 +94,15 @@ Every figure in the table comes from run R48's sign-off and own checks; the benc
 
 ## Open items
 
-Release 2.2 has no open check. These are open:
+Release 2.2 has no open check. These are open on main:
 
-- Release 2.3 is not signed off. Run R49's three faults have fixes on main, none yet in a full run (see Status): the supply connection of the spare cells with its check in the placed-design gate (grid and ir), the route stage's buffer for a driver whose larger size is put back (electrical), and taps at the middle of their sinks where the region center lies over a macro (clocks; judged at the global route in trial T53, its review still to come). A splice rule that keeps a spare flop from driving a long wire is open (review SS-1).
-- Release 2.2's own margin: setup at slow in func is +0.030 ns there, resting on the route stage's sizing passes (lane 0's window enable, -0.390 ns after R48's first route session). Run R49 removes the cause (+0.045 ns after its first route session, +0.133 ns at sign-off).
-- A lane's read grant gate stays in the readout fence, since all its loads are there, so three or four of its input nets per lane cross the bank rows (review RF-2). The floorplan check's fault case takes away a unit cluster only (review SP-9).
+- Main is not signed off: run R50 is its first full run, and its sign-off state is given under Status. Its sign-off fails on slack only: the removal of `rst_reg_n` in shift mode into the bridge's `clk_core` record and request synchronizer (-1.681 ns at slow, 4 endpoints; it needs about 2 ns of delay on that path, placed by a flow step, since the flow's hold repair does not mend a removal check), and setup at slow in func on one lag path (-0.045 ns, a lag placed 500 um from the next lag of its group). The route stage ended at +0.105 ns after its third sizing pass, but did not extract again after that pass's route.
+- The flow's constraints leave `test_mode` free, so the register reset pin reaches the bridge's two `clk_core` flops of the access record and the request synchronizer through the test bypass, and the flow reads that path as a removal miss at fast (-0.77 ns) and at slow (-1.68 ns). Sign-off holds `test_mode` by case analysis and has no such path. In R50 the miss kept the route stage's repair running through all its passes. The constraint that gives this path the treatment of the core reset's bypass is not yet written.
+- Release 2.3's setup target (+0.10 ns at slow in func) is not met by R50's route stage (+0.067 ns after its second sizing pass) and has not been judged at sign-off.
+- A spare flop's splice rule with a bound and a keep-out test is open (review SS-1). A lane's read grant gate stays in the readout fence, since all its loads are there, so three or four of its input nets per lane cross the bank rows (review RF-2). The floorplan check's fault case takes away a unit cluster only (review SP-9).
+- A tap whose region center lies in a keep-out stands on its middle register, but the tree stage's detailed placement can still take it across a bank where the strip is full (R50: `clk_core_heseswn`, 193 um; review TP-1), and a moved tap's trunk from its parent can cross a bank row (review TP-2).
 - The south half of the H-tree is still the regular grid (review CR-1), and a lane tree of lane 1 or 3 may go round its bank column (review LT-2). The moved lane cells are counted only before legalization (review LT-7). The leaf pass pads with a nominal buffer delay that reads longer at slow (review LB-3), and the SRAM clock pins arrive earlier after the tree stage for a cause not checked (review TR-8).
+- The signoff crossing check does not judge reset-domain crossings, so the bridge's use of the core reset copy is covered by the bench and `make check-bridge-race`, not by sign-off. A core reset whose assertion falls within the setup and hold window of the `clk_core` edge that commits an access can still leave the access record and the written word in disagreement; this window is inherent to an asynchronously asserted reset and is not tested.
 
 Known weaknesses:
 
@@ -160,24 +166,28 @@ Each is seen to fail on a damaged input by its `-fault` target, and the grade sc
 
 | Target | What it checks | Last result |
 |---|---|---|
-| `check-floorplan` | outline, utilization, macros, keep-outs, pins, supply layer, routing layers, scan flops and chains (even in their working flops), the chain order at the clock change and behind each synchronizer's first stage, and the spare cells (mix, ties, clocks, one cluster per unit, spread); its fault cases are a damaged floorplan and the placed block without lane 2's cluster | PASS, 47 clusters, 517 spare cells, every row point within 223.6 um (R49) |
-| `check-scan` | a PRBS and an alternating pattern through every chain of the routed netlist in Icarus | PASS (R49, chains of 1009 to 1041 flops with the spares) |
-| `check-xprop` | four-state RTL simulation through both resets and traffic | PASS (R49) |
-| `check-trunk` | every trunk net's wires on Metal4 and Metal5 at the rule width | PASS, 0 of 1,023 trunk nets (R49) |
-| `check-trunk-spacing` | no Metal4 or Metal5 shape of another net (wire, via landing, patch, pin, macro pin, obstruction, grid) within the rule's 0.42 um of a trunk wire, via landing or patch, the trunk's own pin access within 3 um of its cells left out | PASS, 0 places (R49; R32's database: 19) |
-| `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner | PASS, 0.291 / 0.186 / 0.140 ns (R49; R48: 0.209 / 0.180 / 0.156 ns) |
-| `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.398 (R48); R49: FAIL, not run, since the sign-off IR check stopped on the spare cells' open supply pins |
-| `views-check` | every hand-off view read back by the tool that consumes it | PASS (R48) |
+| `check-floorplan` | outline, utilization, macros, keep-outs, pins, supply layer, routing layers, scan flops and chains (even in their working flops), the chain order at the clock change and behind each synchronizer's first stage, and the spare cells (mix, ties, clocks, one cluster per unit, spread); its fault cases are a damaged floorplan and the placed block without lane 2's cluster | PASS, 49 clusters, 539 spare cells, every row point within 226.2 um (R50) |
+| `check-scan` | a PRBS and an alternating pattern through every chain of the routed netlist in Icarus | PASS (R50, chains of 1008 to 1041 flops with the spares) |
+| `check-xprop` | four-state RTL simulation through both resets and traffic | PASS (R50) |
+| `check-trunk` | every trunk net's wires on Metal4 and Metal5 at the rule width | PASS, 0 of 2,352 trunk nets (R50) |
+| `check-trunk-spacing` | no Metal4 or Metal5 shape of another net (wire, via landing, patch, pin, macro pin, obstruction, grid) within the rule's 0.42 um of a trunk wire, via landing or patch, the trunk's own pin access within 3 um of its cells left out | PASS, 0 places (R50; R32's database: 19) |
+| `clock-report` | insertion delay, clock transition (0.4 ns) and clk_core register skew (0.30 ns) per corner | PASS, 0.288 / 0.241 / 0.204 ns (R50; R48: 0.209 / 0.180 / 0.156 ns) |
+| `check-em` | grid currents of the sign-off IR check against the technology LEF's DC limits | PASS, worst ratio 0.203 (R50; R48: 0.398) |
+| `views-check` | every hand-off view read back by the tool that consumes it | PASS (R48, R50) |
+| `check-bridge-race` | two bridges in lockstep with the core reset on both sides of the launch edge, every mix of the flops that differ, and a sweep of the reset over a handshake; fault case `check-bridge-race-fault` | PASS (R50, CI) |
+| `check-lags64` | the bench on a copy of the RTL with `LAGS` = 64, 200 blocks at N x R = 2 x `LAGS` without an overrun or a lost cycle | PASS (R50, CI) |
 
 ## Verification
 
-The testbench (`tb/`) is written from the interface specification against an untimed reference model. Its eleven runs cover the sustained workload, each reset alone and together at the minimum length, register resets at every edge of a bank or code write, resets in test mode, alignment with bursts, the stop, realignment and overflow sweep over a block's closing samples, the bank window, the FIFO contract, result-port stalls, code and repetition limits, the registers and two random runs. The bench also times the first acknowledge after every core reset against the interface specification's earliest edge; on a copy of the RTL whose bridge reset copy is one flop deep (`tests/cases/ack_delay_fault.patch`) it fails, as it must. All runs pass in RTL simulation and in gate simulation of the synthesized and final netlists (R48, and R49 with the spare cells).
+The testbench (`tb/`) is written from the interface specification against an untimed reference model. Its twelve runs cover the sustained workload, each reset alone and together at the minimum length, register resets at every edge of a bank or code write, resets in test mode, alignment with bursts, the stop, realignment and overflow sweep over a block's closing samples, the bank window, the FIFO contract, result-port stalls, code and repetition limits, the registers, two random runs and a run of 200 blocks with `res_ready` held high. The resets run checks that a register access is performed exactly once whatever the edge of a core reset: a BANK_ADD and a CODE_DATA write that the core has performed when the reset falls, the same in test mode, a sweep of the reset over every edge of a handshake, and a register reset just after a core reset's release. The ready run checks one result per cycle across a change of slot after a stall. The bench also times the first acknowledge after every core reset against the interface specification's earliest edge; on a copy of the RTL whose bridge reset copy is one flop deep (`tests/cases/ack_delay_fault.patch`) it fails, as it must.
 
-Coverage: 99.74% of lines and 99.71% of branches. The default of two state machines whose codes are all named is excluded with its reason.
+Two own benches go further (`make check-bridge-race`, `make check-lags64`, in CI and in `make signoff`). The first runs two bridges in lockstep with the core reset just before and just after the launch edge, runs on from every mix of the `clk_reg` flops that differ, and sweeps the reset over a handshake; its fault case (`make check-bridge-race-fault`, `tests/cases/bridge_race_fault.patch`, the launch reading the reset copy) fails as it must. The second builds the bench on a copy of the RTL with `LAGS` = 64 and runs 200 blocks at N x R = 2 x `LAGS` without an overrun or a lost cycle. On the RTL before the mends (705cde9) the new tests fail: accesses performed twice, a hung port and a repeated access in 10 of 16 launch mixes, 2 and 4 lost cycles at slot changes, and 4 overruns at `LAGS` = 64.
 
-Mutants: 27 of 30 drawn mutants and 15 of 20 in control logic are caught (bars 26 and 14). Eight survive, and no legal input shows them. The lost resets of `u_sequencer.readout_start` and `u_regs.u_sample_counter.event_seen` clear at the first `clk_core` edge of the minimum 200 ns reset, since their inputs are held at 0 by registers that the reset clears. `u_readout.line_full` bit 0 stuck shows only with an odd `LAGS`, and the block is built with 40. The lane input and address loads in idle cycles (`u_lane0.in_dump_i`, `u_lane2.access_addr`, `u_lane2.access_dump_i`, `u_lane1.store_addr`) land before they are used, because lane operations are at least two cycles apart. `u_lane0.rd_grant` inverted for window writes matters only while the readout reads a slot, and a window operation reaches a lane only while RUN is clear and every slot is free.
+Coverage: 99.74% of lines and 99.44% of branches (CI on f81fa4e). The default arms of the two bridge state machines and of the slot states, whose codes cannot occur, are excluded with their reasons.
 
-RTL freeze: the RTL was frozen at commit 6eb147d. Commit fa4abd7 moves the lane's saturating add into a module of its own without a change of function (runs/r12_adder_channel.rst).
+Mutants: 26 of 30 drawn mutants and 16 of 20 in control logic are caught (bars 26 and 14; CI on f81fa4e). Eight survive. The lost resets of `u_sequencer.readout_start` and `u_regs.u_sample_counter.event_seen` clear at the first `clk_core` edge of the minimum 200 ns reset, since their inputs are held at 0 by registers that the reset clears. `u_readout.line_full` bit 0 stuck shows only with an odd `LAGS`, and the block is built with 40. The lane input and address loads in idle cycles (`u_lane0.in_dump_i`, `u_lane2.access_addr`, `u_lane1.store_addr`) land before they are used, because lane operations are at least two cycles apart. `u_lane0.rd_grant` inverted for window writes matters only while the readout reads a slot, and a window operation reaches a lane only while RUN is clear and every slot is free. The lost reset of `u_bridge.u_reg_reset_copy.stage2` delays the clearing of the bridge's access record and request synchronizer by one `clk_core` edge at a register reset; no bench test shows it, and whether a legal input can was not settled.
+
+RTL freeze: the RTL was frozen at commit 6eb147d. Commit fa4abd7 moves the lane's saturating add into a module of its own without a change of function (runs/r12_adder_channel.rst). Commits 984ed5f to 16ac3f4 change the register bridge, the register file's access port, the readout and the sequencer for three faults that the bench shows against the interface specification (run R50's record).
 
 ## Documents
 
