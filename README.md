@@ -26,7 +26,7 @@ The clock trunk is routed first, alone, on Metal4 and Metal5, in an openroad ses
 
 The runs on the way: R40 (c48c0f9, the gating alone) failed slack, slew and the skew bar (0.350 ns); R44 (5572122, lane taps, leaf pass, route buffering) gave SIGNOFF PASS at 89.53 mW but a skew of 0.332 ns, set by a net that a leaf pass pad turned into a trunk net, which then detoured (runs/r44_lane_taps_full_run.rst); R47 (e818467, registers moved off the tree nets) brought the routed skew to 0.209 ns but ended the route stage at -0.351 ns, since a cell that the sizing grew was put back, and its finish stage stopped on a cell put back without its orientation (runs/r47_tree_registers_full_run.rst). R48 fixes both in the route repair.
 
-CI (`bash .ci/run`) passes on commit 222ace3 (the spare supply connection and its check on top of R49's flow) in a fresh clone with an empty HOME and an empty build folder, in 27 min 25 s beside run R49's last own checks and a sign-off trial at eight threads (global placement alone took 9 min 58 s, against 6 min 55 s in R49). The placed-design gate passes there with every supply pin of the spare cells connected. CI on release 2.2's commit 096e265 took 17 min 50 s in CI's own run. CI runs the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.71% of branches) and mutant checks (27 of 30, 15 of 20 in control logic), the flow through placement, the placed-design gate, the floorplan check with the spare cells and its two fault cases, and the early sign-off run on the placed database.
+CI (`bash .ci/run`) passes on commit f81fa4e, R50's commit, in a fresh clone with an empty HOME and an empty build folder, in 22 min 30 s beside run R50 at eight threads (on 2e4c572, before the constraints of the bridge's new crossings, it passed in 24 min 56 s, also beside a run). CI on release 2.2's commit 096e265 took 17 min 50 s in CI's own run. CI runs the grade script and its fault case, the lock, design, bench, coverage (99.74% of lines, 99.44% of branches) and mutant checks (26 of 30, 16 of 20 in control logic), `check-bridge-race` with its fault case and `check-lags64`, the flow through placement, the placed-design gate, the floorplan check with the spare cells and its two fault cases, and the early sign-off run on the placed database.
 
 Runs R49 (release 2.3's changes) and R50 (main: the RTL mends and release 2.3's changes), neither signed off, against release 2.2, from sign-off:
 
@@ -139,7 +139,7 @@ Known weaknesses:
 bash .ci/run
 ```
 
-It runs `make ci`: the grade script and its fault case (`make grade-fault`), `signoff run signoff/hoodoo_corr.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the placed-design gate (`flow/check_placed.tcl`, which also checks the supply pins of macros and `dont_touch` cells), the floorplan, scan and spare cell check (`scripts/check_floorplan.tcl`) with its two fault cases, and `signoff run --early` on the placed database.
+It runs `make ci`: the grade script and its fault case (`make grade-fault`), `signoff run signoff/hoodoo_corr.toml --only lock,design,bench,coverage,mutants`, `make check-bridge-race check-bridge-race-fault check-lags64`, the flow through placement, the placed-design gate (`flow/check_placed.tcl`, which also checks the supply pins of macros and `dont_touch` cells), the floorplan, scan and spare cell check (`scripts/check_floorplan.tcl`) with its two fault cases, and `signoff run --early` on the placed database.
 
 ## Building
 
