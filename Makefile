@@ -9,7 +9,7 @@ GRADE = $(wildcard grade/grade.tcl)
 
 .PHONY: all grade grade-fault synth floorplan global_place place check-placed report-place check-floorplan \
   check-floorplan-fault image picture picture-routed \
-  cts global_route route gds signoff ci clean-flow worst-endpoints
+  cts global_route route eco gds signoff ci clean-flow worst-endpoints
 
 all: place
 
@@ -76,7 +76,10 @@ global_route: cts
 route: global_route
 	$(STAGE) detail_route
 
-gds: route
+eco: route
+	$(STAGE) eco
+
+gds: eco
 	$(STAGE) finish
 
 # Sign off the routed block with the sign-off command and the own checks

@@ -202,7 +202,18 @@ export ECO_CAP_SCALE = slow 1.12 fast 0.88
 # The extraction runs on a copy of the database in a session of its own
 export ROUTE_EXTRACT_TCL = flow/extract_corners.tcl
 
+# Routed block ECO
+# The ECO stage repairs what the route stage leaves, with the route repair's
+# sizing and hold buffers on the extracted wires, in sessions of its own on a
+# copy of the routed block (flow/eco.tcl). The route stage's last pass routes
+# without a later extraction, and one lag path then read -0.045 ns at sign-off
+# in run R50. Up to three passes of repair, route and antenna rounds, and an
+# extraction after the last.
+export ECO_TCL = flow/eco.tcl
+export ECO_STAGE_PASSES = 3
+
 # Finishing
 # Plain fillers only, since the kit's decap cells break Metal1 spacing beside
 # some cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export FILL_CELLS_TCL = flow/fill_cells.tcl

@@ -60,9 +60,15 @@ case $stage in
     outputs=(5_2_route.odb)
     tool_version=$(openroad -version)
     ;;
+  eco)
+    orfs_stage=route
+    upstream=(5_2_route.odb 5_1_grt.sdc)
+    outputs=(5_3_eco.odb)
+    tool_version=$(openroad -version)
+    ;;
   finish)
     orfs_stage=final
-    upstream=(5_2_route.odb 5_1_grt.sdc)
+    upstream=(5_3_eco.odb 5_1_grt.sdc)
     outputs=(6_final.odb 6_final.sdc 6_final.v 6_final.gds)
     tool_version="$(openroad -version) $(klayout -v)"
     ;;
@@ -77,8 +83,9 @@ esac
 # which the floorplan stage reads again. The layout stages also read the
 # variables that only the project's configuration sets, each in the stages of
 # its section there (Floorplan, Placement, Placement repair, Clock tree,
-# Routing, Route repair, Finishing), or in every layout stage when it stands in
-# another section, such as the corner libraries.
+# Routing, Route repair, Routed block ECO, Finishing), or in every layout stage
+# when it stands in another section, such as the corner libraries. The ECO
+# stage reads the routing and route repair settings too.
 orfs_variables=$(sed -n 's/^\([A-Z_0-9]*\):$/\1/p' "$FLOW_HOME/scripts/variables.yaml" | sort -u)
 non_stage=$(for name in $orfs_stage; do
   "$FLOW_HOME/scripts/non_stage_variables.py" "$name" | sort -u
@@ -94,8 +101,9 @@ if [ "$stage" != synth ]; then
       if (section == "Placement" && stage != "global_place" && stage != "place") next
       if (section == "Placement repair" && stage != "place") next
       if (section == "Clock tree" && stage != "cts") next
-      if (section == "Routing" && stage != "global_route" && stage != "detail_route") next
-      if (section == "Route repair" && stage != "detail_route") next
+      if (section == "Routing" && stage != "global_route" && stage != "detail_route" && stage != "eco") next
+      if (section == "Route repair" && stage != "detail_route" && stage != "eco") next
+      if (section == "Routed block ECO" && stage != "eco") next
       if (section == "Finishing" && stage != "finish") next
       print $2
     }' flow/config.mk | sort -u | comm -23 - <(echo "$orfs_variables"))
@@ -229,8 +237,51 @@ case $stage in
       exit 1
     fi
     ;;
+  eco)
+    # Repair the routed block on a copy, in sessions of their own
+    script=$("${orfs[@]}" print-ECO_TCL | sed 's/^ECO_TCL: *//')
+    passes=$("${orfs[@]}" print-ECO_STAGE_PASSES | sed 's/^ECO_STAGE_PASSES: *//')
+    antenna_max=$("${orfs[@]}" print-MAX_REPAIR_ANTENNAS_ITER_DRT | sed 's/^[A-Z_]*: *//')
+    status=$build/objects/5_3_eco_round.status
+    cp "$results/5_2_route.odb" "$results/5_3_eco.odb"
+    run_eco() {
+      rm -f "$status"
+      echo "stage: eco round $1"
+      ECO_ROUND=$2 ECO_EDIT=$3 ECO_ROUND_STATUS="$status" \
+        "${orfs[@]}" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM="5_3_eco_$1"
+      if [ ! -f "$status" ]; then
+        rm -f "$results/5_3_eco.odb"
+        echo "stage: eco round $1 failed, see $build/logs/5_3_eco_$1.log" >&2
+        exit 1
+      fi
+      round_status=$(cat "$status")
+    }
+
+    # Repair, route and clear antennas, then extract once more after the last pass
+    for pass in $(seq 1 $((passes + 1))); do
+      run_eco "repair_$pass" "repair_$pass" $((pass <= passes))
+      if [ "$round_status" != routed ]; then
+        break
+      fi
+      for round in $(seq 1 "$antenna_max"); do
+        run_eco "repair_${pass}_antenna_$round" antenna 0
+        if [ "$round_status" = clean ]; then
+          break
+        fi
+      done
+    done
+    echo "stage: eco ended $round_status after pass $pass"
+    ;;
   finish)
-    "${orfs[@]}" do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+    # Place the fillers on the ECO's block, then finish with ORFS
+    fill=$("${orfs[@]}" print-FILL_CELLS_TCL | sed 's/^FILL_CELLS_TCL: *//')
+    rm -f "$results/5_3_fillcell.odb"
+    "${orfs[@]}" run RUN_SCRIPT="$fill" RUN_LOG_NAME_STEM=5_3_fillcell
+    if [ ! -f "$results/5_3_fillcell.odb" ]; then
+      echo "stage: $fill wrote no database, see $build/logs/5_3_fillcell.log" >&2
+      exit 1
+    fi
+    "${orfs[@]}" do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
       do-6_final.sdc do-6_report do-gds
     ;;
 esac

@@ -264,6 +264,8 @@ def unit_of(name):
         return "reset synchronizers"
     if name.startswith("scan_lockup_"):
         return "scan lockup latch"
+    if name.startswith("spare_"):
+        return "spare cells"
     if "." in name:
         return name.split(".")[0]
     return None
@@ -494,7 +496,7 @@ lanes = sorted({key.split(".")[0].split()[0] for key in unit_sums if key.startsw
 order = [pattern % group for group in groups for pattern in group_rows] + ["u_array top level", "u_input", "u_sequencer"]
 order += [f"{name} {part}" if part == "datapath" else f"{name}.{part}" for name in lanes
           for part in ("datapath", "u_bank_i", "u_bank_q")]
-order += ["u_readout", "u_regs", "u_bridge", "u_code_mem", "reset synchronizers", "scan lockup latch"]
+order += ["u_readout", "u_regs", "u_bridge", "u_code_mem", "reset synchronizers", "scan lockup latch", "spare cells"]
 order += sorted(key for key in unit_sums if key not in order and key not in
                 ("clock network", "unattributed", "fillers"))
 order += ["clock network", "unattributed", "fillers"]
