@@ -211,6 +211,11 @@ export ROUTE_EXTRACT_TCL = flow/extract_corners.tcl
 # extraction after the last.
 export ECO_TCL = flow/eco.tcl
 export ECO_STAGE_PASSES = 3
+# Removal of a reset pin is padded to 0.05 ns, since the hold repair left the
+# core reset synchronizer's removal in shift at +0.010 ns at fast in the first
+# ECO of run R50's database. The cells are tried smallest delay first.
+export ECO_REMOVAL_MARGIN = 0.05
+export ECO_REMOVAL_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # Finishing
 # Plain fillers only, since the kit's decap cells break Metal1 spacing beside

@@ -103,6 +103,109 @@ proc route_beside_trunk {block all_args} {
   odb::dbProperty_destroy [odb::dbIntProperty_find $block trunk_spacing_obstructions]
 }
 
+# Reset pins whose removal holds by less than the margin at some corner
+proc removal_misses {} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max $::env(ECO_REMOVAL_MARGIN)] {
+      if {[$end check_role] eq "removal"} {
+        lappend pins [get_full_name [$end pin]]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Worst slack at a pin over the corners
+proc pin_worst_slack {pin_name min_max} {
+  set worst 1e30
+  foreach corner $::env(CORNERS) {
+    foreach end [find_timing_paths -path_delay $min_max -scenes $corner -to [get_pins $pin_name] \
+                   -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [$end slack] * 1e9)}]
+    }
+  }
+  return $worst
+}
+
+# Pad the removal of reset pins under the margin with a delay cell at the pin
+# The hold repair leaves a reset pin whose recovery slack is smaller than the
+# delay of its hold buffer: the core reset synchronizer's removal in shift
+# held by 0.010 ns at fast after run R50's first ECO. Each such pin gets the
+# smallest cell of the list that brings removal to the margin at every corner
+# while recovery keeps the sizing's setup margin, or else the largest cell
+# that keeps that margin, and no cell where even the smallest would not.
+# Returns the number of cells inserted.
+proc pad_removals {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set cells $::env(ECO_REMOVAL_CELLS)
+  set inserted 0
+  foreach pin_name [removal_misses] {
+    set removal [pin_worst_slack $pin_name min]
+    set recovery [pin_worst_slack $pin_name max]
+    lassign [[[sta::sta_to_db_pin [get_pins $pin_name]] getInst] getLocation] x y
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pin_name] \
+      -buffer_name eco_removal -net_name eco_removal_net \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]]
+    set name [[sta::sta_to_db_inst $buffer] getName]
+    set kept ""
+    foreach cell $cells {
+      replace_cell $name $cell
+      if {[pin_worst_slack $pin_name max] < $::env(ECO_SETUP_MARGIN)} {
+        break
+      }
+      set kept $cell
+      if {[pin_worst_slack $pin_name min] >= $::env(ECO_REMOVAL_MARGIN)} {
+        break
+      }
+    }
+    if {$kept eq ""} {
+      remove_buffers [list $name]
+      puts [format "eco: removal at %s %.3f ns, recovery %.3f ns, no room for a pad" $pin_name $removal $recovery]
+      continue
+    }
+    replace_cell $name $kept
+    lappend ::eco_removal_pads $name
+    incr inserted
+    puts [format "eco: removal at %s %.3f ns, recovery %.3f ns, padded by %s (%s): removal %.3f ns, recovery %.3f ns" \
+      $pin_name $removal $recovery $name $kept [pin_worst_slack $pin_name min] [pin_worst_slack $pin_name max]]
+  }
+  return $inserted
+}
+
+# Legalize the removal pads and unroute their nets
+proc place_removal_pads {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $::eco_removal_pads && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set nets [dict create]
+  foreach name $::eco_removal_pads {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $::eco_removal_pads] removal pads placed, [dict size $nets] nets unrouted"
+}
+
 # Run the round
 if {$round eq "antenna"} {
   if {[check_antennas] == 0} {
@@ -118,21 +221,30 @@ if {$round eq "antenna"} {
   report_routed_figures eco_before_$pass
   report_checks -path_delay max -scenes slow -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
-  if {[routed_violations] == 0} {
-    puts "eco: no setup, hold, slew or capacitance violation, nothing to repair"
+  set removal [removal_misses]
+  puts "eco: eco_before_$pass [llength $removal] reset pins with removal under $::env(ECO_REMOVAL_MARGIN) ns"
+  if {[routed_violations] == 0 && [llength $removal] == 0} {
+    puts "eco: no setup, hold, slew or capacitance violation and no removal under the margin, nothing to repair"
     round_status $status_file clean
     exit
   }
   if {!$::env(ECO_EDIT)} {
-    puts "eco: violations left after the last pass"
+    puts "eco: setup under the sizing margin, a violation or a removal under the margin left after the last pass"
     round_status $status_file open
     exit
   }
-  if {[route_repair_edit eco_$pass] == 0} {
-    puts "eco: violations left that the repair does not change"
+  set changes [route_repair_edit eco_$pass]
+  set ::eco_removal_pads {}
+  global_route -start_incremental
+  incr changes [pad_removals]
+  place_removal_pads $block
+  global_route -end_incremental
+  if {$changes == 0} {
+    puts "eco: what is left is not changed by the repair"
     round_status $status_file stuck
     exit
   }
+  report_routed_figures padded_$pass
   route_beside_trunk $block $all_args
 } else {
   utl::error FLW 971 "eco round: unknown round $round"
