@@ -630,6 +630,20 @@ none, so every pin stays reachable. The obstructions stay through the antenna
 rounds and repair passes, and the last round of the stage removes them.
 ``make check-trunk-spacing`` measures the spacing on the finished block.
 
+The route stage's last repair pass is routed without a later extraction, so
+the routed block then passes an ECO stage (``flow/eco.tcl``, ``make eco``).
+It works on a copy of the block, in sessions of their own, in up to three
+passes: extraction, the route repair's sizing and hold buffers, a delay cell
+at each reset pin whose removal holds by less than 0.05 ns, a route of the
+changed nets beside the trunk's spacing obstructions (added for that route
+and removed after it), and antenna rounds. The stage extracts once more
+after its last pass. In shift the register reset reaches the bridge's
+``clk_core`` record and request synchronizer straight from its pin, through
+the test bypass of its ``clk_core`` copy, while both clocks run in step at
+25 MHz. The flow's constraints keep the functional periods, so the stage
+gives this path five core periods of recovery, as the core reset's test
+paths have, and its removal can then be repaired.
+
 ``clk_reg`` has a small tree near the west edge, built by the tree builder
 alone.
 

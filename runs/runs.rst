@@ -651,3 +651,36 @@ stood before their first commit (c440b7a).
      - 0 router markers, DRC 0, LVS clean
      - 1,166,044 cells, 819,622 macros
      - r50_bridge_readout_full_run.rst
+   * - T51a
+     - eac601c, ECO stage on R50's build folder
+     - 40
+     - GDS; sign-off 29 passed, record failed (against R48's figures)
+     - +0.080 (sign-off, slow, func)
+     - 0
+     - +0.0095 (removal, shift, fast)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 1,166,138 cells, 819,622 macros
+     - r51_eco_stage_full_run.rst
+   * - T51b
+     - 4adbd64, ECO stage with removal pads on R50's build folder
+     - 40
+     - GDS; sign-off 29 passed, record failed (against R48's figures)
+     - +0.126 (sign-off, slow, func)
+     - 0
+     - +0.055 (removal, shift, fast)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 1,166,218 cells, 819,622 macros
+     - r51_eco_stage_full_run.rst
+   * - R51
+     - 4adbd64 from an empty folder
+     - 40
+     - GDS; SIGNOFF PASS (29 passed)
+     - +0.126 (sign-off, slow, func); -0.325 after the first route session
+     - 0
+     - +0.055 (removal, shift, fast)
+     - 0
+     - 0 router markers, DRC 0, LVS clean
+     - 1,166,218 cells, 819,622 macros
+     - r51_eco_stage_full_run.rst
