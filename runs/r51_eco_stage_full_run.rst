@@ -159,4 +159,14 @@ Not done: the flow's own constraints still lack the bound of ``rst_reg_n``
 into ``clk_core``, so the route stage again ran all three sizing passes
 against a removal miss that only the ECO stage can mend. The leaf pass's
 1,233 delay cells at the global route, inherited from R50, were not looked
-into. No release run was made.
+into.
+
+Release run: R51's clone was brought to 66b5dc0, which puts R51's figures in
+``runs/signoff.csv`` and changes documents only. Every flow stage was up to
+date, and ``signoff run signoff/hoodoo_corr.toml --release -j 8`` on R51's
+build folder gave:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hoodoo_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -18,7 +18,7 @@ Main mends three faults of release 2.2's RTL against the interface specification
 
 Release 2.3's changes (spare cells, the readout fence rule, the route sizing margin, the spare supply connection, the route-stage buffer for a put-back driver, and taps on their middle register where the region center lies in a keep-out) are in the same layout.
 
-Run R51 built commit 4adbd64 from a clean clone and an empty build folder at eight threads (`make gds`, then `make signoff SIGNOFF_ARGS=--record`; runs/r51_eco_stage_full_run.rst). Its clone was made at commit eac601c and brought to 4adbd64 while its route stage ran; the two commits differ only in the ECO stage, and the stage keys of synthesis to route are the same at both. Its databases from synthesis to the route stage are byte for byte those of run R50, the layout of the same RTL, which failed sign-off on slack alone. The new ECO stage (`flow/eco.tcl`) then mends R50's two faults on the routed block: the removal of `rst_reg_n` in shift mode into the bridge's `clk_core` record and request synchronizer (R50: -1.681 ns at slow), which it repairs with hold buffers and delay cells at the reset pins, and one lag path at slow in func that the route stage's last sizing pass left unextracted (R50: -0.045 ns). Setup at slow in func is now +0.126 ns, above release 2.3's +0.10 ns target, and removal in shift holds by 0.055 ns at fast. The ECO stage took 19 min 25 s, after 97 min 24 s of route stage. A trial of the ECO stage on a copy of R50's build folder (T51b) wrote the same database, byte for byte, and its sign-off gave the same figures. The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). `runs/signoff.csv` holds R51's figures. The own checks pass: floorplan, trunk, trunk spacing, clock report, scan shift, four-state, EM, `check-bridge-race` and `check-lags64`. `signoff/pending` is empty. No release run was made for main.
+Run R51 built commit 4adbd64 from a clean clone and an empty build folder at eight threads (`make gds`, then `make signoff SIGNOFF_ARGS=--record`; runs/r51_eco_stage_full_run.rst). Its clone was made at commit eac601c and brought to 4adbd64 while its route stage ran; the two commits differ only in the ECO stage, and the stage keys of synthesis to route are the same at both. Its databases from synthesis to the route stage are byte for byte those of run R50, the layout of the same RTL, which failed sign-off on slack alone. The new ECO stage (`flow/eco.tcl`) then mends R50's two faults on the routed block: the removal of `rst_reg_n` in shift mode into the bridge's `clk_core` record and request synchronizer (R50: -1.681 ns at slow), which it repairs with hold buffers and delay cells at the reset pins, and one lag path at slow in func that the route stage's last sizing pass left unextracted (R50: -0.045 ns). Setup at slow in func is now +0.126 ns, above release 2.3's +0.10 ns target, and removal in shift holds by 0.055 ns at fast. The ECO stage took 19 min 25 s, after 97 min 24 s of route stage. A trial of the ECO stage on a copy of R50's build folder (T51b) wrote the same database, byte for byte, and its sign-off gave the same figures. The sign-off command gives SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults and record (the record check does not apply to the run that writes the figures). `runs/signoff.csv` holds R51's figures. The own checks pass: floorplan, trunk, trunk spacing, clock report, scan shift, four-state, EM, `check-bridge-race` and `check-lags64`. `signoff/pending` is empty. Commit 66b5dc0 puts R51's figures in `runs/signoff.csv` and changes documents only. In R51's clone brought to 66b5dc0, with R51's build folder, every flow stage was up to date, and the release run (`signoff run signoff/hoodoo_corr.toml --release -j 8`) gives SIGNOFF PASS: 30 passed, the record check 18 of 18; not applicable: frozen, rebuilt, levels and faults (the configuration lists no frozen item, rebuilt view or fault; the block is one level).
 
 CI (`bash .ci/run`) passes on commit 4adbd64 in a fresh clone with an empty HOME and an empty build folder, in 19 min 15 s, beside run R51's route stage and trial T51b's sign-off at eight threads each. CI runs the grade script and its fault case, the lock, design, bench, coverage and mutant checks, `check-bridge-race` with its fault case and `check-lags64`, the flow through placement, the placed-design gate, the floorplan check with the spare cells and its two fault cases, and the early sign-off run on the placed database.
 
